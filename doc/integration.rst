@@ -1,0 +1,121 @@
+VAGU integration notes
+======================
+
+The VAGU is one hard block of 443 x 218 um that the core places beside its vector register file, with the
+eight data-cache banks along its east edge in bank order and the second-level TLB to the north. It has three
+clocks and three resets, and it relies on its neighbours for a few ordering and ownership rules.
+
+Clocks
+------
+
+- ``clk`` arrives at the southwest corner from the core's clock spine, and ``aclk`` beside it. The block's
+  insertion from the ``clk`` pin to its registers is planned at 450 ps and is at most 590 ps. The Liberty
+  views carry the measured figure, to which the core balances its side.
+- ``aclk`` comes from the core's clock generator as ``clk`` divided by two, with its rising edges on every
+  other rising edge of ``clk``. The block times every AXI4-Lite port against ``aclk`` and the crossing into
+  ``clk`` as synchronous, so the generator must keep this phase in functional, capture and BIST modes.
+- While ``scan_en`` is high the generator must pass the shift clock on ``aclk`` undivided, because chains
+  mix ``clk`` and ``aclk`` flops and a divided ``aclk`` would shift at half the rate. The shift constraints
+  declare ``aclk`` as ``clk`` divided by one. In capture it divides again with the same phase.
+- ``tck`` is asynchronous at up to 25 MHz.
+
+Resets and power-up
+-------------------
+
+- ``trst_n`` must be low at power-up and until ``tck`` has been stable, so that the TAP starts in
+  Test-Logic-Reset and cannot start memory BIST by itself.
+- ``rst_n`` and ``axi_rst_n`` may be asserted at any time and in any order, each alone. Both are
+  synchronized inside. ``test_mode`` is 0 in functional use and 1 for scan.
+- After a reset pin rises the ports stay closed for up to 8 cycles of their clock. The block accepts no
+  transfer while the logic behind a port is in reset (the interface specification, section Resets at the ports).
+
+Port timing
+-----------
+
+The budgets are the part of each cycle left to the logic outside the block. They hold at SS, 0.63 V,
+100 C, with 5% OCV, and hold is checked at FF as well. Every port is modelled with a ``BUFx2`` driver and a
+4 fF load.
+
+.. csv-table::
+   :header: ports, clock, input delay (ps), output delay (ps)
+   :widths: 40, 10, 15, 15
+
+   "``op_*``, ``op_done_*``", ``clk``, 365, 365
+   ``vrf_*``, ``clk``, 365, 365
+   ``bank_*``, ``clk``, 455, 455
+   ``tlb_*``, ``clk``, 410, 410
+   ``s_axi_*``, ``aclk``, 910, 910
+   "``scan_in``, ``scan_out``, ``scan_en``", shift clock at 100 MHz, ,
+   "``tck``, ``tms``, ``tdi``, ``tdo``", ``tck``, ,
+
+Every one of these ports is registered inside the block with at most a buffer between pin and register.
+``tdo`` changes on the falling edge of ``tck``.
+
+Duties of the neighbours
+------------------------
+
+Second-level TLB:
+
+- Return the sync acknowledge (``tlb_rsp_sync``) only after the responses to every request received before
+  the sync request. The block drops stale responses under this barrier after each reset and flush, and it
+  relies on none of them arriving later.
+- Echo ``tlb_req_tag`` on the response. Responses to different lanes may come in any order.
+
+The core and the data-cache banks:
+
+- Keep the tags of outstanding operations distinct. A tag may be reused only after its ``op_done``.
+- Take completions. After a fault the block accepts no operation until every accepted one has completed on
+  ``op_done``.
+- Hold each operation, and for indexed operations each element's index, by tag until ``op_done``. Bank
+  requests carry element maps, not byte offsets, and the banks derive the offsets from the operation.
+- Apply a bank's requests in port order and the elements of a request in ascending element number, so that
+  stores to the same bytes take effect in element order.
+
+The vector register file:
+
+- Send each lane's indices in element order, one index a transfer, every index of every indexed operation
+  including those of elements that fault or are cancelled. It may run ahead of the operation by up to the
+  lane's 64-entry buffer.
+
+Software:
+
+- Change CTRL and flush with the unit idle when a clean cut is needed. Start memory BIST only with the unit
+  idle, or the start is refused.
+
+Test
+----
+
+The block has 64 scan chains (``scan_in[k]`` to ``scan_out[k]``), each a top segment followed by a lane
+chain, with lockup latches where a chain enters a lane or changes between ``clk`` and ``aclk``. Shift is
+100 MHz with ``test_mode`` and ``scan_en`` high, and capture runs at speed with ``aclk`` divided. The TAP
+flops and the reset synchronizers are not on the chains.
+
+Memory BIST runs through the TAP with ``clk`` at speed, ``rst_n`` high and the unit idle:
+
+#. Reset the TAP and load ``0100`` (MBIST_START), shift 1 and pass Update-DR.
+#. Wait at least 2,600 ``clk`` cycles.
+#. Load ``0101`` (MBIST_STATUS) and shift out 50 bits. A pass reads done all ones on bits 23 to 0, fail all
+   zeros on bits 47 to 24, and bits 48 and 49 zero.
+#. For a failing macro, load ``0110`` (MBIST_DIAG), shift in its number ``3 * lane + k`` and read back its
+   first failing address.
+
+Hand-off
+--------
+
+We hand over, for the top with its eight lanes and for ``vagu_lane`` alone:
+
+.. csv-table::
+   :header: view, contents
+   :widths: 22, 60
+
+   GDS, "the top with the lane layout merged in"
+   LEF, "abstracts of the top and of the lane"
+   Liberty, "timing models of the top and of the lane, one for each sign-off corner"
+   netlists, "scan-stitched gate netlists of the top and of the lane"
+   SPEF, "parasitics of each level, one for each corner"
+   SDC, "constraints for the func, shift, capture and bist modes"
+   chain description, "for each chain its scan ports, length, order of flops and lockup latches, and the values of ``scan_en`` and ``test_mode``"
+   BIST description, "TAP instructions and data registers, macro numbering, the procedure above and the expected status"
+
+The SRAM macros have an abstract, typical-only model, so the timing of paths into and out of them, and
+every figure that rests on it, is an estimate.
