@@ -33,6 +33,7 @@ module vagu_lane #(
     input  wire         tlb_rsp_valid,
     input  wire [31:0]  tlb_rsp_ppn,
     input  wire         tlb_rsp_fault,
+    input  wire         tlb_rsp_large,
     input  wire         cfg_flush,
     input  wire         cfg_hash_mode,
     input  wire         cfg_merge_enable,
@@ -205,6 +206,7 @@ module vagu_lane #(
         .tlb_rsp_valid      (tlb_rsp_valid),
         .tlb_rsp_ppn        (tlb_rsp_ppn),
         .tlb_rsp_fault      (tlb_rsp_fault),
+        .tlb_rsp_large      (tlb_rsp_large),
         .stat_tlb_miss      (stat_tlb_miss)
     );
 

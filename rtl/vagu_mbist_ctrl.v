@@ -3,8 +3,9 @@ module vagu_mbist_ctrl (
     input  wire         clk,
     input  wire         rst_n,
     input  wire         trst_sync_n,
-    input  wire         start_toggle,
+    input  wire         start_level,
     input  wire         datapath_idle,
+    output reg          bist_request,
     output reg          bist_own,
     output reg          bist_start,
     input  wire [23:0]  lane_done,
@@ -16,40 +17,69 @@ module vagu_mbist_ctrl (
     output reg  [6:0]   diag_addr
 );
 
-    // The lanes keep their done bits from the last run until their start arrives, and the start and
-    // the done bits each pass several registers. Done is ignored for this many cycles after a start.
+    // The lanes keep their done bits from the last run until their start arrives. The start passes two
+    // top stages and the lane's input register, and done clears one cycle later, four cycles after
+    // bist_start. Done is ignored for this many cycles after a start.
     localparam [3:0] DONE_GUARD_CYCLES = 4'd15;
+
+    // The request closes the operation and index ports through their ready registers. An operation
+    // taken in the last open cycle clears datapath_idle three cycles later (sequencer count, empty flag,
+    // idle register), so the decision after six cycles sees it with two to spare.
+    localparam [2:0] DECISION_CYCLES = 3'd6;
 
     wire rst;
 
     assign rst = ~rst_n | ~trst_sync_n;
 
     // START REQUEST
-    wire start_toggle_sync;
-    reg  start_toggle_seen;
+    wire start_level_sync;
+    reg  start_level_seen;
     wire start_request;
 
     vagu_sync2 u_start_sync (
         .clk (clk),
-        .d   (start_toggle),
-        .q   (start_toggle_sync)
+        .d   (start_level),
+        .q   (start_level_sync)
     );
 
-    // The seen copy follows the toggle during reset too, so a toggle cleared by trst_n asks for nothing.
+    // Only a rising level asks for a run, so trst_n, which can only clear the level, never starts one.
     always @(posedge clk) begin
-        start_toggle_seen <= start_toggle_sync;
+        start_level_seen <= start_level_sync;
     end
 
-    assign start_request = start_toggle_sync ^ start_toggle_seen;
+    assign start_request = start_level_sync & ~start_level_seen;
+
+    // DECISION
+    reg [2:0] request_count;
+    wire      decide;
+
+    assign decide = bist_request & (request_count == 3'd0);
+
+    // A request that arrives while a decision is pending belongs to it.
+    always @(posedge clk) begin
+        if (rst) begin
+            bist_request  <= 1'b0;
+            request_count <= 3'd0;
+        end else if (start_request & ~bist_own & ~bist_request) begin
+            bist_request  <= 1'b1;
+            request_count <= DECISION_CYCLES - 3'd1;
+        end else if (decide) begin
+            bist_request  <= 1'b0;
+        end else if (bist_request) begin
+            request_count <= request_count - 3'd1;
+        end
+    end
 
     // OWNERSHIP
     reg       refused;
     reg [3:0] guard_count;
     wire      start_accept;
+    wire      start_refused;
     wire      all_done;
 
-    assign start_accept = start_request & datapath_idle & ~bist_own;
-    assign all_done     = bist_own & (guard_count == 4'd0) & (&lane_done);
+    assign start_accept  = decide & datapath_idle;
+    assign start_refused = (decide & ~datapath_idle) | (start_request & bist_own);
+    assign all_done      = bist_own & (guard_count == 4'd0) & (&lane_done);
 
     // A start while a run is active is refused and leaves that run going.
     always @(posedge clk) begin
@@ -67,7 +97,7 @@ module vagu_mbist_ctrl (
                 guard_count <= DONE_GUARD_CYCLES;
                 done_all    <= 1'b0;
             end else begin
-                if (start_request)
+                if (start_refused)
                     refused <= 1'b1;
                 if (guard_count != 4'd0)
                     guard_count <= guard_count - 4'd1;

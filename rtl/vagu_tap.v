@@ -8,7 +8,7 @@ module vagu_tap (
     /* verilator lint_off UNUSEDSIGNAL */
     input  wire        clk,
     /* verilator lint_on UNUSEDSIGNAL */
-    output reg         mbist_start_toggle,
+    output reg         mbist_start_level,
     input  wire        mbist_done_all,
     input  wire [49:0] mbist_status,
     output reg  [4:0]  mbist_diag_select,
@@ -107,7 +107,7 @@ module vagu_tap (
     // Status and diagnostic bits come from the core clock domain without synchronizers. They change
     // only while a run is active or within a few core cycles of a start request, and done_all is low
     // from that start until the run ends. The settle count covers the test clock periods after our
-    // own start toggle before the synchronized done_all can show it, so every captured bit has been
+    // own start request before the synchronized done_all can show it, so every captured bit has been
     // stable for at least a test clock period and no word is torn.
     wire      done_sync;
     reg [1:0] settle_count;
@@ -158,19 +158,19 @@ module vagu_tap (
     // UPDATE
     wire start_update;
 
-    assign start_update = (state == UPDATE_DR) & select_start & start_shift;
+    assign start_update = (state == UPDATE_DR) & select_start;
 
     always @(posedge tck or negedge trst_n) begin
         if (!trst_n) begin
-            mbist_start_toggle <= 1'b0;
+            mbist_start_level <= 1'b0;
             mbist_diag_select  <= 5'd0;
             settle_count       <= 2'd0;
         end else begin
             if (start_update)
-                mbist_start_toggle <= ~mbist_start_toggle;
+                mbist_start_level <= start_shift;
             if ((state == UPDATE_DR) & select_diag)
                 mbist_diag_select <= diag_shift[4:0];
-            if (start_update)
+            if (start_update & start_shift)
                 settle_count <= 2'd3;
             else if (settle_count != 2'd0)
                 settle_count <= settle_count - 2'd1;

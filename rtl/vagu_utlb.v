@@ -20,6 +20,7 @@ module vagu_utlb #(
     input  wire        tlb_rsp_valid,
     input  wire [31:0] tlb_rsp_ppn,
     input  wire        tlb_rsp_fault,
+    input  wire        tlb_rsp_large,
     output reg         stat_tlb_miss
 );
 
@@ -28,6 +29,7 @@ module vagu_utlb #(
     reg        response_valid;
     reg [31:0] response_ppn;
     reg        response_fault;
+    reg        response_large;
 
     always @(posedge clk) begin
         if (rst) begin
@@ -42,6 +44,7 @@ module vagu_utlb #(
     always @(posedge clk) begin
         response_ppn   <= tlb_rsp_ppn;
         response_fault <= tlb_rsp_fault;
+        response_large <= tlb_rsp_large;
     end
 
     // REFILL CONTROL
@@ -54,8 +57,11 @@ module vagu_utlb #(
     assign install = refill & ~response_fault;
 
     // ENTRIES
+    // A large entry covers a 2 MB page. Its stored PPN bits 8 to 0 are zero, so that the select
+    // stage only ORs in the virtual address bits, and its large bit masks the low VPN compare.
     reg  [TLB_ENTRIES-1:0]    entry_valid;
     wire [TLB_ENTRIES*32-1:0] entry_ppn;
+    wire [TLB_ENTRIES-1:0]    entry_large;
     wire [TLB_ENTRIES-1:0]    hit;
 
     genvar index;
@@ -64,6 +70,7 @@ module vagu_utlb #(
             wire       entry_clock;
             reg [35:0] vpn;
             reg [31:0] ppn;
+            reg        large_page;
 
             vagu_clock_gate u_entry_gate (
                 .clk         (clk),
@@ -73,12 +80,15 @@ module vagu_utlb #(
             );
 
             always @(posedge entry_clock) begin
-                vpn <= tlb_req_vpn;
-                ppn <= response_ppn;
+                vpn        <= tlb_req_vpn;
+                ppn        <= {response_ppn[31:9], response_ppn[8:0] & {9{~response_large}}};
+                large_page <= response_large;
             end
 
             assign entry_ppn[index*32 +: 32] = ppn;
-            assign hit[index]                = entry_valid[index] & (vpn == address[47:12]);
+            assign entry_large[index]        = large_page;
+            assign hit[index]                = entry_valid[index] & (vpn[35:9] == address[47:21]) &
+                                               (large_page | (vpn[8:0] == address[20:12]));
         end
     endgenerate
 
@@ -166,14 +176,18 @@ module vagu_utlb #(
 
     // PPN SELECT
     reg [31:0] selected_ppn;
+    reg        selected_large;
     integer    select_index;
 
     always @(*) begin
-        selected_ppn = 32'd0;
-        for (select_index = 0; select_index < TLB_ENTRIES; select_index = select_index + 1)
-            selected_ppn = selected_ppn | (entry_ppn[select_index*32 +: 32] & {32{match_hit[select_index]}});
+        selected_ppn   = 32'd0;
+        selected_large = 1'b0;
+        for (select_index = 0; select_index < TLB_ENTRIES; select_index = select_index + 1) begin
+            selected_ppn   = selected_ppn | (entry_ppn[select_index*32 +: 32] & {32{match_hit[select_index]}});
+            selected_large = selected_large | (entry_large[select_index] & match_hit[select_index]);
+        end
     end
 
-    assign line = {selected_ppn, match_address[11:6]};
+    assign line = {selected_ppn[31:9], selected_ppn[8:0] | (match_address[20:12] & {9{selected_large}}), match_address[11:6]};
 
 endmodule
