@@ -1,6 +1,6 @@
 // Lane partition: operation FIFO, address generation, micro-TLB, index buffer and bank queue.
 module vagu_lane #(
-    parameter TLB_ENTRIES = 16
+    parameter TLB_ENTRIES = 24
 ) (
     input  wire         clk,
     input  wire         rst_n,
