@@ -1,8 +1,10 @@
 VAGU integration notes
 ======================
 
-The VAGU is one hard block of 443 x 218 um that the core places beside its vector register file, with the
-eight data-cache banks along its east edge in bank order and the second-level TLB to the north. It has three
+The VAGU is one hard block that the core places beside its vector register file, with the eight data-cache
+banks along its east edge in bank order and the second-level TLB to the north. The present floorplan is
+440 x 218 um, and it grows to about 440 x 227 um when the north and south strips are widened for their
+wires. It has three
 clocks and three resets, and it relies on its neighbours for a few ordering and ownership rules.
 
 Clocks
@@ -26,15 +28,17 @@ Resets and power-up
   Test-Logic-Reset and cannot start memory BIST by itself.
 - ``rst_n`` and ``axi_rst_n`` may be asserted at any time and in any order, each alone. Both are
   synchronized inside. ``test_mode`` is 0 in functional use and 1 for scan.
-- After a reset pin rises the ports stay closed for up to 8 cycles of their clock. The block accepts no
-  transfer while the logic behind a port is in reset (the interface specification, section Resets at the ports).
+- The ports of a domain close at the 2nd rising edge of its clock after its reset pin falls, and a
+  transfer taken before that edge counts. After the pin rises they stay closed for up to 8 cycles. The
+  block accepts no transfer while the logic behind a port is in reset (the interface specification,
+  section Resets at the ports).
 
 Port timing
 -----------
 
-The budgets are the part of each cycle left to the logic outside the block. They hold at SS, 0.63 V,
-100 C, with 5% OCV, and hold is checked at FF as well. Every port is modelled with a ``BUFx2`` driver and a
-4 fF load.
+The budgets are the part of each cycle left to the logic outside the block, counted from the mean clock
+arrival at the block's port registers of that clock. They hold at SS, 0.63 V, 100 C, with 5% OCV, and hold
+is checked at FF as well. Every port is modelled with a ``BUFx2`` driver and a 4 fF load.
 
 .. csv-table::
    :header: ports, clock, input delay (ps), output delay (ps)
@@ -45,11 +49,13 @@ The budgets are the part of each cycle left to the logic outside the block. They
    ``bank_*``, ``clk``, 455, 455
    ``tlb_*``, ``clk``, 410, 410
    ``s_axi_*``, ``aclk``, 910, 910
-   "``scan_in``, ``scan_out``, ``scan_en``", shift clock at 100 MHz, ,
-   "``tck``, ``tms``, ``tdi``, ``tdo``", ``tck``, ,
+   "``scan_in``, ``scan_out``", "``clk``, shift at 100 MHz", "3,000", "3,000"
+   "``tms``, ``tdi``, ``tdo``", ``tck``, "10,000", "10,000"
 
 Every one of these ports is registered inside the block with at most a buffer between pin and register.
-``tdo`` changes on the falling edge of ``tck``.
+The scan ports get 30% of the ``clk`` period in every mode, 273 ps in the at-speed modes, so that their
+registers stay near the south edge. ``tdo`` changes on the falling edge of ``tck``, and the tester samples
+it on the next rising edge.
 
 Duties of the neighbours
 ------------------------
@@ -57,9 +63,13 @@ Duties of the neighbours
 Second-level TLB:
 
 - Return the sync acknowledge (``tlb_rsp_sync``) only after the responses to every request received before
-  the sync request. The block drops stale responses under this barrier after each reset and flush, and it
-  relies on none of them arriving later.
+  the sync request. The block drops stale responses under this barrier after each reset, BIST run and
+  flush, and it relies on none of them arriving later.
+- When the block's ``rst_n`` is asserted, cancel every request of the block that has not been answered, a
+  sync included, and never answer it. The block sends a new sync after the release and expects an
+  acknowledge to that one only.
 - Echo ``tlb_req_tag`` on the response. Responses to different lanes may come in any order.
+- Set ``tlb_rsp_large`` for a 2 MB page. The block then ignores the low nine bits of VPN and PPN.
 
 The core and the data-cache banks:
 
@@ -80,7 +90,8 @@ The vector register file:
 Software:
 
 - Change CTRL and flush with the unit idle when a clean cut is needed. Start memory BIST only with the unit
-  idle, or the start is refused.
+  idle, or the start is refused. A start holds ``op_ready`` and ``vrf_ready`` low for 6 cycles even when it
+  is refused.
 
 Test
 ----
@@ -92,10 +103,15 @@ flops and the reset synchronizers are not on the chains.
 
 Memory BIST runs through the TAP with ``clk`` at speed, ``rst_n`` high and the unit idle:
 
-#. Reset the TAP and load ``0100`` (MBIST_START), shift 1 and pass Update-DR.
-#. Wait at least 2,600 ``clk`` cycles.
+#. Reset the TAP and load ``0100`` (MBIST_START), shift 1 and pass Update-DR. The register holds its
+   value, so for a further run shift 0 and pass Update-DR first, then shift 1. A TAP reset clears it and
+   starts nothing.
+#. Wait at least 2,000 ``clk`` cycles. The run takes 1,557 cycles from the lanes' start in unit
+   simulation, and the start takes a few cycles more (synchronizer, 6 cycles of decision, two register
+   stages).
 #. Load ``0101`` (MBIST_STATUS) and shift out 50 bits. A pass reads done all ones on bits 23 to 0, fail all
-   zeros on bits 47 to 24, and bits 48 and 49 zero.
+   zeros on bits 47 to 24, and bits 48 and 49 zero. Bit 48 set means the start was refused because the
+   unit was busy. Bit 49 set means the run has not finished.
 #. For a failing macro, load ``0110`` (MBIST_DIAG), shift in its number ``3 * lane + k`` and read back its
    first failing address.
 

@@ -42,6 +42,7 @@ Ports are listed in the order of the module header.
    ``tlb_rsp_tag``, in, 4, clk, the request's tag
    ``tlb_rsp_ppn``, in, 32, clk, PA[43:12]
    ``tlb_rsp_fault``, in, 1, clk, 1 when there is no valid translation
+   ``tlb_rsp_large``, in, 1, clk, "1 for a 2 MB page"
    ``tlb_rsp_sync``, in, 1, clk, 1 for the barrier acknowledge
    "``s_axi_awvalid``, ``s_axi_awready``", "in, out", 1, aclk,
    ``s_axi_awaddr``, in, 12, aclk, byte address
@@ -96,7 +97,7 @@ Operation flow
 --------------
 
 ``op_ready`` is high when every lane has an operation credit, the sequencer has room for one operation
-besides the one it is issuing, the completion FIFO (16 entries) has room, the unit is neither in reset nor
+besides the one it is issuing, the completion FIFO (32 entries) has room, the unit is neither in reset nor
 owned by memory BIST, and no fault stop is in force. Operations follow each other without draining. For an
 idle unit, an operation accepted in cycle 0 has its group ``g`` (elements ``8g`` to ``8g+7``) issued in
 cycle ``1 + g``. Lane ``l`` handles the elements with ``e mod 8 = l``.
@@ -104,7 +105,8 @@ cycle ``1 + g``. Lane ``l`` handles the elements with ``e mod 8 = l``.
 Without bank conflicts or TLB misses the unit moves eight elements a cycle, also for back-to-back operations
 of vector length 8, and each element's request reaches its bank queue within 16 cycles of its group's
 issue. The testbench measures this as the cycle of acceptance at the bank port, less the issue cycle, less
-the queue's fixed write-to-port latency on an empty path (the specification, section Pipeline and latency).
+the 5 cycles from the queue write to the bank port on an empty path (the specification, section Pipeline
+and latency).
 
 Bank request
 ------------
@@ -128,9 +130,15 @@ operation and from the element's index for an indexed one. The register file sen
 consumer as it does to the VAGU. The consumer may release an operation and its indices at its ``op_done``.
 
 Requests at one bank are in program order. For one line and one operation, every element in a request is
-numbered below every element of that line in any later request. A consumer that applies the requests of a
-bank in port order, and the elements of a request in ascending element number, therefore applies two stores
-to the same bytes in element order. Order between banks is free.
+numbered below every element of that line in any later request, and each element appears once. How the
+elements of one line are split into requests is free, because a queue merges only where no other request of
+that line and operation stands between. A consumer that applies the requests of a bank in port order, and
+the elements of a request in ascending element number, therefore applies two stores to the same bytes in
+element order. Order between banks is free.
+
+At each bank the request that completes an operation's elements there is the operation's last request at
+that bank. Its acceptance, or for a bank with no request the passing of the operation's end, counts toward
+the operation's completion.
 
 Completion
 ----------
@@ -173,13 +181,25 @@ A lane that misses in its micro-TLB sends one request, tagged ``{generation, lan
 most one request outstanding. Responses may come in any order and are matched by tag. A response with
 ``tlb_rsp_fault`` set is not installed, and the element completes as a translation fault.
 
+A response with ``tlb_rsp_large`` set gives a 2 MB page. The VAGU ignores ``VPN[8:0]`` and ``PPN[8:0]``
+for it, and the entry covers every address with the same ``VA[47:21]``, translated as
+``PA = {PPN[31:9], VA[20:0]}``. Otherwise the page is 4 KB.
+
 A barrier stands after every ``rst_n`` release, every end of memory BIST and every flush. While it stands
 the VAGU sends one request with ``tlb_req_sync`` set and no lane request, and takes and drops every response
-but one with ``tlb_rsp_sync`` set, which ends the barrier. The second-level TLB must return the sync
-acknowledge only after the responses to every request it received before the sync request. A flush also
-toggles the lanes' generation bits and sends the pending misses again after the barrier. A response whose
-tag does not match a pending request of its lane and generation is taken and dropped. ``tlb_rsp_ready`` is
-high from the first cycle after the ``clk`` domain leaves reset, so stale responses drain at once.
+but one with ``tlb_rsp_sync`` set. A flush during a barrier sends a further sync, and the barrier ends at
+the acknowledge of the latest sync sent. An acknowledge with no sync outstanding is taken and dropped, and a
+response with ``tlb_rsp_sync`` set never matches a lane request. A flush also toggles the lanes' generation
+bits and sends the pending misses again after the barrier. A response whose tag does not match a pending
+request of its lane and generation is taken and dropped. ``tlb_rsp_ready`` is high from the first cycle
+after the ``clk`` domain leaves reset, so stale responses drain at once.
+
+The second-level TLB must:
+
+- return the sync acknowledge only after the responses to every request it received before the sync
+  request
+- cancel, and never answer, every request of this unit that it has not answered when the unit's ``rst_n``
+  is asserted, a sync included, so that the barrier after the release starts from a clean port
 
 Configuration registers
 -----------------------
@@ -222,15 +242,26 @@ An IEEE 1149.1 controller with a 4-bit instruction register and no boundary regi
    :widths: 8, 16, 70
 
    ``0001``, IDCODE, "32 bits, ``0x0A6AB001``"
-   ``0100``, MBIST_START, "1 bit, Update-DR with 1 toggles the start request"
+   ``0100``, MBIST_START, "1 bit, a level written at Update-DR and cleared by ``trst_n``. A change from 0 to 1 requests a run"
    ``0101``, MBIST_STATUS, "50 bits captured: [23:0] done for each macro, [47:24] fail for each macro, [48] start refused, [49] active"
    ``0110``, MBIST_DIAG, "12 bits: [4:0] shifted in select a macro at Update-DR, Capture-DR loads [4:0] the selection and [11:5] its first failing address"
    ``1111`` and all others, BYPASS, 1 bit
 
 Macro ``m = 3 * lane + k`` is the index buffer for ``k`` = 0, the queue's low half for 1 and its high half
-for 2. A start is taken only with the datapath idle (STATUS.idle and every buffer empty). Otherwise bit 48
-is set until the next start that is taken. A run takes about 2,600 ``clk`` cycles. The results are stable
-whenever bit 49 is 0.
+for 2.
+
+- To start a run, write 1 to MBIST_START. To start again, write 0 and then 1. Neither a TAP reset nor a
+  write of 0 starts a run.
+- From a start request the VAGU holds ``op_ready`` and ``vrf_ready`` low for 6 ``clk`` cycles and then
+  decides. A start is taken only with the datapath idle (STATUS.idle and every buffer empty). Otherwise,
+  and for a start while a run is active, it is refused and bit 48 is set until the next start that is taken.
+- A start that is taken clears the done, fail and address bits and sets bit 49 and STATUS bit 1. All 24
+  macros are done 1,557 ``clk`` cycles after the lanes start (unit simulation), and bit 49 then clears.
+- A macro passes when its done bit is 1 and its fail bit 0. MBIST_DIAG gives the first failing address of
+  a failing macro, and 0 for a passing one.
+- ``rst_n`` or ``trst_n`` during a run aborts it. Bit 49 clears, and the done bits of the aborted run are
+  not a pass.
+- The results are stable whenever bit 49 is 0.
 
 Where requests meet
 -------------------
@@ -242,24 +273,29 @@ Where requests meet
    "two or more elements of one group on one line", "one request in the slot of the lowest lane that holds the line, with a map bit for each element"
    "two requests of one group for one bank", "one a cycle, lowest slot first, and the group holds until all have left. Their lines differ, so their order is free"
    "one line in two operations", "never merged. The older operation's requests reach the bank first"
+   "a tag reused before its ``op_done``", "forbidden to the core. A store of the new operation could merge into the old operation's open entry"
+   "requests of one line, tag and window in consecutive cycles", "merged into the newest such entry or placed in new entries behind it. The bank sees the elements in element order, each once"
+   "a request marked last that matches an older entry", "merged only if the match is the queue's newest entry, otherwise a new entry. The operation's last request at the bank is accepted before its ``op_done``"
    "a request that matches the entry being issued", "the entry closes the cycle before its read. The request merges before that or goes into a new entry behind it, and the bank sees its element exactly once either way"
    "duplicate indices, or stride 0, in a gather or scatter", "the elements share a request or follow in later requests of the same line, in element order. Stores to the same bytes take effect in element order under the consumer's rule above"
    "a refill response after a flush or a reset", "taken and dropped under the barrier. The miss is sent again with the new generation"
+   "a sync acknowledge with no sync outstanding", "taken and dropped. It never matches a lane request"
    "a flush while a miss is outstanding", "the lane's request is sent again after the barrier. The lane never waits on a dropped response"
    "a fault with younger operations accepted", "the younger ones are cancelled and reach no bank"
-   "memory BIST against the datapath", "a start is refused unless the datapath is idle. While BIST owns the macros the datapath is in reset and its ports as in reset. The datapath leaves BIST from reset"
+   "memory BIST against the datapath", "``op_ready`` and ``vrf_ready`` fall for 6 cycles before the decision, so no transfer meets the start. A start is refused unless the datapath is idle. While BIST owns the macros the datapath is in reset and its ports as in reset. The datapath leaves BIST from reset"
    "one macro address read and written in one cycle", "never happens. Queue writes go to free entries or to open entries, and the entry to read is closed a cycle before. Index buffer writes need a credit, which returns only after the slot has been read"
    "AXI4-Lite read and write of one register together", "order free. The read returns the value before or after the write"
 
 Resets at the ports
 -------------------
 
-With ``test_mode`` low, each reset pin passes a synchronizer, so the logic behind it stays in reset for four
-rising edges of its clock after the pin rises. The ``clk`` top logic leaves reset at the 4th edge and the
-lanes at the 6th. With ``test_mode`` high the pins act directly.
+With ``test_mode`` low, each reset pin passes a synchronizer. The logic behind it enters reset at the 2nd
+rising edge of its clock after the pin falls, and the ports close from that edge. It stays in reset for four
+rising edges after the pin rises. The ``clk`` top logic leaves reset at the 4th edge and the lanes at the
+6th. With ``test_mode`` high the pins act directly.
 
 .. csv-table::
-   :header: port, during ``rst_n``, after ``rst_n`` rises
+   :header: port, "from the 2nd edge after ``rst_n`` falls", after ``rst_n`` rises
    :widths: 22, 30, 48
 
    ``op_ready``, low, "rises after the 6th edge, when the lanes have left reset, and by the 8th"
@@ -272,7 +308,8 @@ lanes at the 6th. With ``test_mode`` high the pins act directly.
 
 - ``rst_n`` alone empties every queue, buffer, FIFO and micro-TLB and clears the credit counters, the fault
   stop and the statistics counters. Operations in flight are lost without a completion, and the core resets
-  its side with it. A transfer that a port accepted before the assertion counts, nothing after.
+  its side with it. A transfer that a port accepted before the 2nd rising edge after the pin falls counts,
+  and no port accepts one after it. The second-level TLB cancels this unit's unanswered requests.
 - ``axi_rst_n`` alone holds ``s_axi_awready``, ``s_axi_wready``, ``s_axi_arready``, ``s_axi_bvalid`` and
   ``s_axi_rvalid`` low, and returns ID and CTRL to reset. A transaction in flight is lost, as the manager is
   reset with it. The datapath runs on with the reset configuration, and it may see one extra micro-TLB flush.
@@ -324,6 +361,7 @@ edge. Every port is driven by a flop or feeds a flop, with at most a buffer betw
    ``tlb_rsp_valid``, in, 1, pulse
    ``tlb_rsp_ppn``, in, 32,
    ``tlb_rsp_fault``, in, 1,
+   ``tlb_rsp_large``, in, 1, "2 MB page, as at the top port"
    ``cfg_flush``, in, 1, pulse
    ``cfg_hash_mode``, in, 1, level
    ``cfg_merge_enable``, in, 1, level
@@ -340,7 +378,9 @@ every lane queue gets exactly one transfer with it set, on its final request or 
 empty map, tag, line 0, sent in the group's first cycle. End markers never merge and never reach a bank port,
 and bit 86 is 0 at the top's bank port.
 
-A lane queue merges a request into one of its four newest open entries with the same line, tag and window
-when ``cfg_merge_enable`` is 1, ORing the maps. It issues entries in allocation order. The fixed latency Q
-from its input register to ``bank_valid`` on an empty queue with credits available is stated in the
-specification's pipeline table and checked by the lane testbench.
+When ``cfg_merge_enable`` is 1 a lane queue merges a request into the newest open entry with the same line,
+tag and window if that entry is among its four newest, ORing the maps and the last bit. A request marked
+last merges only into the queue's newest entry. The queue issues entries in allocation order. Its fixed
+latency Q from its input register to ``bank_valid`` on an empty queue with a bank credit is 5 cycles, the
+write coming in the third of them, and it returns one ``xbar_credit`` for each merge and each entry issued.
+The top may take up to 4 cycles from ``bank_valid`` to ``bank_credit`` without lowering the queue's rate.

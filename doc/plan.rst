@@ -39,33 +39,34 @@ Lane ``l`` owns the elements ``e`` with ``e mod 8 = l``. Group ``g`` of an opera
 - The crossbar steers each request to the queue of the lane that owns its bank (lane ``b`` owns bank ``b``).
   Two requests for one bank in a group go one a cycle and the group holds. A group leaves completely before
   the next one starts, so the order at each bank is program order.
-- Each lane queue holds 128 entries, merges a request into one of its four newest open entries with the same
-  line, tag and window, and issues one entry a cycle to its bank slice at the top, which drives the bank port.
+- Each lane queue holds 128 entries. It merges a request into the newest open entry with the same line, tag
+  and window when that entry is among its four newest, and issues one entry a cycle to its bank slice at the
+  top, which drives the bank port.
 
 Operations follow each other without draining. Throughput is eight elements a cycle without bank conflicts.
 
 Units and sizes
 ---------------
 
-Flop counts are our planning count from the widths below. Cells are the plan's estimates.
+The plan's flop counts come from the widths below and its cells are estimates. The synthesis column is
+the top's synthesis at full size, counted by unit.
 
 Top units:
 
 .. csv-table::
-   :header: unit, place, contents, flops, cells
-   :widths: 18, 11, 45, 7, 7
+   :header: unit, place, contents, "flops, plan", "flops, synthesis", "cells, plan"
+   :widths: 16, 10, 44, 7, 8, 7
 
-   ``vagu_sequencer``, west strip, "op input register, one held operation, group generator, broadcast register, credit counters, accepted-operation and completion FIFOs (16 each)", "1,100", "2,200"
-   broadcast repeaters, spine, one 122-bit register in each half, 244, 300
-   ``vagu_coalescer``, spine centre, "8 lane FIFOs of 8 x 43 bits, descriptor FIFO, 8-way compare, fault record", "3,200", "5,500"
-   ``vagu_crossbar``, spine centre, "8 output registers of 88 bits, group hold", 900, "2,200"
-   ``vagu_bank_slice`` x 8, east strip, 8 entries of 87 bits and an output register each, "6,300", "9,000"
-   ``vagu_vrf_slice`` x 8, west strip, "2-entry skid buffer of 64 bits, credit counter", "1,100", "1,800"
-   ``vagu_tlb_arbiter``, north strip, "8 request registers, generation bits, barrier", 400, 800
-   ``vagu_axi_regs``, north strip, "CTRL, flush toggle, four 32-bit counters", 250, 900
-   "``vagu_tap``, ``vagu_mbist_ctrl``", south strip, "IEEE 1149.1 controller, instruction and data registers, BIST start pipeline, result capture", 200, 700
-   repeaters and resets, all, "reset synchronizers, long-wire repeaters", 20, "1,500"
-   total, , , "13,700", "24,900"
+   ``vagu_sequencer``, "west strip, spine", "op input register, one held operation, group generator, broadcast register, four spine repeaters of 121 bits, credit counters, accepted-operation FIFO of 32, one end counter for each bank", "1,344", "1,555", "2,500"
+   ``vagu_coalescer``, spine centre, "8 lane FIFOs of 8 x 43 bits, descriptor FIFO of 16, 8-way compare, fault record", "3,200", "3,336", "5,500"
+   ``vagu_crossbar``, spine centre, "8 output registers of 88 bits, group hold", 900, "1,236", "2,200"
+   ``vagu_bank_slice`` x 8, east strip, "8 entries of 87 bits, output register, credit and end flops each", "6,300", "6,368", "9,000"
+   ``vagu_vrf_slice`` x 8, west strip, "2-entry skid buffer of 64 bits, credit counter", "1,100", "1,656", "1,800"
+   ``vagu_tlb_arbiter``, north strip, "8 request registers, generation bits, barrier and sync counts", 400, 447, 800
+   ``vagu_axi_regs``, north strip, "CTRL, flush toggle, four 32-bit counters", 250, 231, 900
+   "``vagu_tap``, ``vagu_mbist_ctrl``", south strip, "IEEE 1149.1 controller, instruction and data registers, BIST request and start, result capture", 200, 201, 700
+   repeaters and resets, all, "reset synchronizers, lane reset and configuration registers, BIST start stages, statistics registers, long-wire repeaters", 20, 46, "1,500"
+   total, , , "13,700", "15,076", "24,900"
 
 Lane units (``vagu_lane``):
 
@@ -76,27 +77,34 @@ Lane units (``vagu_lane``):
    operation FIFO, "seq input register, 8-entry operation FIFO of 121 bits", "1,100", "2,600"
    ``vagu_agen``, "12 x 48 bit multiplier in two stages, base adder, index scale", 500, "4,800"
    ``vagu_index_buffer``, "``fakeregfile_64x64``, circular pointers, credit return", 40, 500
-   ``vagu_utlb``, "``TLB_ENTRIES`` = 16 entries of VPN 36, PPN 32 and valid, match", "1,150", "4,200"
+   ``vagu_utlb``, "``TLB_ENTRIES`` = 16 entries of VPN 36, PPN 32, large and valid, match", "1,150", "4,200"
    ``vagu_bank_hash``, "XOR fold of the line, output register", 60, 400
-   ``vagu_queue``, "two ``fakeregfile_128x64`` halves, 4 shadow entries of 87 bits, input and output registers, issue selection", 650, "4,600"
+   ``vagu_queue``, "two ``fakeregfile_128x64`` halves, 4 shadow entries of 87 bits, input, write and output registers, issue choice", 650, "4,600"
    ``vagu_lane_mbist``, March C- engine for the three macros, 150, 900
-   port registers and control, "credit counters, reset register, statistics pulses", 150, "2,000"
+   port registers and control, "credit counters, reset registers, statistics pulses", 150, "2,000"
    total, , "3,800", "20,000"
 
 Each micro-TLB entry costs about 70 flops and 50 cells of compare, so the accepted range of 8 to 24 entries
-moves the lane by about 1,000 cells either way. Our count gives the top about 13,700 flops, most of them in
-the credit buffers that the round trips below need. We therefore expect about 25,000 top cells against the
-requirement's estimate of 16,000 and below the locked ceiling of 32,000.
+moves the lane by about 1,000 cells either way.
 
-The first synthesis count goes into this table, and the lane outline follows from it:
+The first synthesis of the top at full size gives 36,467 cells and 15,076 registers in 6,535 um2, with
+3.8% SLVT cells (R 92.7%, L 3.6%). The credit buffers that the loops below need hold most of the
+registers:
+
+- the bank slices' 64 entries of 87 bits, 5,568 flops
+- the coalescer's lane FIFOs, 64 entries of 43 bits, 2,752 flops
+
+The top is therefore more than twice the requirement's estimate and above the specification's ceiling of
+32,000 cells, a miss at the first synthesis. The lane outline follows from the lane's count:
 
 ==============================  ==================  ================================================
 figure                          lane                top
 ==============================  ==================  ================================================
-planning estimate               20,000 cells        16,000 cells (requirement), 25,000 (our count)
-from the first synthesis        20,000 cells,       25,000 cells (plan's value)
+planning estimate               20,000 cells        16,000 cells (requirement), 24,900 (our count)
+from the first synthesis        20,000 cells,       36,467 cells, 15,076 registers
                                 0.165 um2 average
                                 (plan's value)
+ceiling                         40,000 cells        32,000 cells
 ==============================  ==================  ================================================
 
 Pipeline and latency
@@ -105,118 +113,91 @@ Pipeline and latency
 An operation accepted by an idle unit in cycle 0 has group ``g`` issued in cycle ``1 + g``. The cycle
 numbers below are the cycles in which group 0 sits in the named register.
 
-=====  ==========================================  =====
-cycle  stage                                       level
-=====  ==========================================  =====
-1      group issue, broadcast register             top
-2      spine repeater register                     top
-3      lane input register                         lane
-4      multiply first stage, or index read         lane
-5      multiply second stage, or index scale       lane
-6      base add, alignment check                   lane
-7      micro-TLB match                             lane
-8      PPN select, bank hash, output register      lane
-9      coalescer input register                    top
-10     compare and merge                           top
-11     crossbar select and output register         top
-12     queue input register                        lane
-13     open-entry compare                          lane
-14     queue write                                 lane
-=====  ==========================================  =====
+=====  =========================================================================  =====
+cycle  stage                                                                      level
+=====  =========================================================================  =====
+1      group issue, broadcast register                                            top
+2      spine repeater, one for each lane column, feeding lanes ``c`` and ``c+4``  top
+3      lane input register                                                        lane
+4      multiplier partial rows (element ``8k + lane_id``, base in the tree),      lane
+       index buffer read
+5      partial register, the scaled index in place of the zero row                lane
+6      address register, one 48-bit carry-propagate add, alignment check          lane
+7      micro-TLB match register (hit vector, miss)                                lane
+8      PPN select, line, bank hash and fault, request output register             lane
+9      coalescer lane FIFO entry                                                  top
+10     crossbar group register with the compare and merge result                  top
+11     crossbar output register                                                   top
+12     queue input register                                                       lane
+13     open-entry compare                                                         lane
+14     queue write, earliest issue choice                                         lane
+15     macro read                                                                 lane
+16     read data                                                                  lane
+17     queue output register, lane ``bank_valid``                                 lane
+18     bank slice buffer                                                          top
+19     slice output register, top ``bank_valid``                                  top
+=====  =========================================================================  =====
 
-The operation FIFO is bypassed when it is empty, so an idle lane starts from its input register.
+The operation FIFO is bypassed when it is empty, so an idle lane starts from its input register, and
+``seq_valid`` at the lane port in cycle ``c`` gives ``req_valid`` in ``c + 6``. The top simulation
+measured the lane's request output in cycle 8 and the crossbar output in cycle 11.
 
-The bank port is the first point that a testbench sees, so the figure ``issue_to_queue_cycles`` is the
-cycle an element is accepted at its bank port, less its group's issue cycle, less the fixed latency from
-the queue write to the top bank port on an empty path. The queue's author states both fixed latencies and
-the lane and top benches check them. A TLB miss or a bank conflict adds cycles, and the figure is measured
-on the conflict-free stream only.
+The bank port is the first point that a testbench sees. The top testbench's figure
+``issue_to_queue_cycles`` is therefore the cycle an element is accepted at its bank port, less its group's
+issue cycle, less the 5 fixed cycles from the queue write to the top bank port (3 in the queue and 2 in the
+bank slice). For group 0 of an idle unit that is 19 - 1 - 5 = 13. A TLB miss or a bank conflict adds
+cycles, and the figure is measured on the conflict-free stream only.
 
-=======================================================  ========================  =========
-latency                                                  figure                    limit
-=======================================================  ========================  =========
-issue to queue write                                     13 cycles (plan's value)  16 cycles
-Q, queue input register to lane bank port, empty queue   5 cycles (plan's value)
-queue write to top bank port, empty path                 5 cycles (plan's value)
-=======================================================  ========================  =========
+=======================================================  =======================================  =========
+latency                                                  figure                                   limit
+=======================================================  =======================================  =========
+issue to queue write                                     13 cycles (count above)                  16 cycles
+Q, queue input register to lane ``bank_valid``, empty    5 cycles (queue unit simulation)
+queue with a bank credit
+queue write to top bank port, empty path                 5 cycles (3 queue, 2 slice)
+=======================================================  =======================================  =========
 
-The five cycles after the write are the issue choice (15), the macro read (16), the lane output register
-(17), the bank slice buffer (18) and the slice output register (19).
+The lane testbench checks Q in its ``race`` run, and the top testbench subtracts the 5 cycles after the
+write.
 
 Credit loops
 ------------
 
-Every buffer fed across a level boundary or across the die uses credits. A credit loop of ``L`` flops lets
-``L`` transfers leave before the first credit returns, so a buffer of ``L`` entries sustains one transfer a
-cycle. We give each one at least ``L + 1`` entries, which also absorbs the one-cycle bubble of a full buffer
-draining. The sender holds the counter and its reset value is the buffer depth.
+Every buffer fed across a level boundary or across the die uses credits. The sender holds the counter and
+its reset value is the buffer depth. A loop of ``L`` cycles, from the cycle a credit is spent to the first
+cycle its return can be spent again, lets a buffer of ``L`` entries carry one transfer a cycle. We give each
+buffer at least ``L + 1``, which also absorbs the bubble of a full buffer draining. The cycles below are
+counted flop by flop in the RTL, each the cycle in which the flop holds the value.
 
-Operation FIFO in each lane, 8 entries, loop 6:
+.. csv-table::
+   :header: buffer, entries, "loop, flop by flop", loop, spare
+   :widths: 16, 7, 60, 6, 6
 
-#. sequencer broadcast register, credit spent (top)
-#. spine repeater register (top)
-#. lane input register (lane)
-#. operation FIFO entry, freed when the lane's last element of it is generated (lane)
-#. ``seq_credit`` output register (lane)
-#. sequencer credit counter for that lane (top)
+   "operation FIFO, each lane", 8, "accept and counter (0), broadcast register (1), spine repeater (2), lane input register (3), FIFO entry freed and ``seq_credit`` register (4), sequencer credit register (5), ``op_ready`` register and next accept (6)", 6, 2
+   group descriptors, 16, "issue (1), descriptor register (2), coalescer FIFO entry (3), group fires when its elements arrive (9), credit register (10), counter and issue flag (11)", 10, 6
+   "coalescer lane FIFO, each lane", 8, "lane ``req_valid`` (n), FIFO entry, group fires (n+1), coalescer credit register (n+2), lane credit register (n+3), lane credit flag (n+4), next ``req_valid`` (n+5)", 5, 3
+   "bank slice, each bank", 8, "issue choice, credit spent (n-3), macro read (n-2), read data (n-1), lane ``bank_valid`` (n), slice entry (n+1), slice output and credit register (n+2), lane credit register, usable in that cycle's issue choice (n+3)", 6, 2
+   completion FIFO, 32, "accept (0), first acceptance at the bank port (19), ``bank_end`` (20), sequencer end register (21), end counters and completion (22), ``op_ready`` (23)", 23, 9
+   "queue, each lane", 128, "a merge returns its credit from the write stage, an entry at its issue choice", , not a limit
+   "index buffer, each lane", 64, "an index is readable two cycles after ``vrf_valid`` at the lane port and returns its credit when consumed", , not a limit
 
-An operation of vector length 8 gives each lane one element, so it leaves the FIFO one cycle after it is
-written, and back-to-back operations of that length need six credits in flight. Seven entries would do. We
-round up to 8, and the back-to-back run measures eight elements a cycle on such operations.
+Length-8 operations give each lane one element, so each operation leaves the lane's FIFO the cycle after
+it enters and back-to-back operations keep six credits in flight. The ``stream`` run checks that they reach
+eight elements a cycle. The descriptor FIFO holds at most 10 groups in flight at full rate.
 
-Coalescer lane FIFO, 8 entries for each lane, loop 6:
+The queue lets the top take up to 4 cycles from ``bank_valid`` to ``bank_credit`` at the lane ports and
+still issue one entry a cycle on 8 credits. The slice takes 2, which leaves room for one repeater register
+each way on the far lanes' bank buses.
 
-#. lane output register, credit spent (lane, stage 8)
-#. coalescer input register (top, stage 9)
-#. FIFO entry, freed when its group is compared (top, stage 10)
-#. ``req_credit`` register (top)
-#. lane credit input register (lane)
-#. lane credit counter (lane)
-
-Queue credits, 128 for each lane. The shortest loop is a merge:
-
-#. crossbar output register, credit spent (top, stage 11)
-#. queue input register (lane, stage 12)
-#. open-entry compare, merge decided (lane, stage 13)
-#. ``xbar_credit`` register (lane)
-#. crossbar credit counter for that lane (top)
-
-An allocated entry returns its credit when it is issued, at the earliest five cycles after its write, so
-the longest loop on an empty queue is about 11 cycles against 128 entries.
-
-Bank slice, 8 entries for each bank, loop 5:
-
-#. lane queue output register, credit spent (lane)
-#. slice buffer entry, freed when it moves to the slice output register (top)
-#. slice credit register (top)
-#. queue credit input register (lane)
-#. queue credit counter (lane)
-
-Six entries would do. The far lanes' bank buses run about 415 um, which the plan's wire speed covers in one
-cycle. The two spare entries leave room for one repeater register each way there without changing the
-depth.
-
-Index buffer credits, 64 for each lane, loop 6 plus the time an index waits for its element:
-
-#. VRF slice output register, credit spent (top)
-#. lane input register (lane)
-#. index buffer write (lane)
-#. index buffer read (lane)
-#. ``vrf_credit`` register, sent when the index is consumed at stage 5 (lane)
-#. slice credit counter (top)
-
-The 64 entries let the register file run up to 64 groups ahead of the lane. At the register-file port the
-slice's own loop is one registered ``vrf_ready``, which its two skid entries cover.
+At the register-file port the slice's own loop is one registered ``vrf_ready``, which its two skid entries
+cover. The 64 index buffer entries let the register file run up to 64 indices ahead of each lane.
 
 Ordering, faults and completion
 -------------------------------
 
 Requests for one line reach their bank in program order, because groups leave the crossbar in order and a
-queue merges only into an open entry with the same tag. The entry to issue is chosen one cycle before its
-macro read and closes in that cycle, so the open-entry compare of that cycle already excludes it. The merge
-write checks the entry again and allocates a new one if it has closed. No macro address is read and written
-in one cycle. The queue rules (merge window, close on read, credits) are model-checked before the queue RTL
-is written.
+queue merges a request only into the newest open entry of its line, tag and window. The queue's rules are
+in section Bank queue.
 
 The coalescer is the ordering point for faults. A misaligned element or a translation fault stops its
 operation there, so stores stay precise:
@@ -229,34 +210,124 @@ operation there, so stores stay precise:
 
 Completion follows the bank port, not the coalescer. In an operation's last group the crossbar sends every
 bank queue exactly one transfer marked last, either on its final request or as an end marker (empty map)
-in the group's first cycle. End markers never merge and never reach a bank port. Each bank slice pulses
-``bank_end`` when the marked entry is accepted at the port or the marker leaves the buffer. The sequencer
-completes its oldest operation once its coalescer record is in and every bank has signalled one end since
-the previous completion. A tag therefore becomes free only after the operation's last request has been
-accepted by its bank, and the core must not reuse it before ``op_done``. Without that rule a store of a
-new operation could merge into an old operation's open entry.
+in the group's first cycle. End markers never merge and never reach a bank port. A bank slice lets a marker
+leave only after every older entry has been accepted at its port. Each slice pulses ``bank_end`` when the
+marked entry is accepted at the port or the marker leaves the buffer.
+
+The sequencer keeps its accepted operations in a FIFO of 32 and one 6-bit end counter for each bank, so
+ends of back-to-back operations are never lost. It completes the oldest operation once its coalescer record
+is in and every bank's counter is above zero, and then takes one from each counter. A tag therefore becomes
+free only after the operation's last request has been accepted by its bank, and the core must not reuse it
+before ``op_done``. Without that rule a store of a new operation could merge into an old operation's open
+entry.
 
 Requests carry element maps and no byte offsets. The consumer holds each operation, and for an indexed one
 each element's index, by tag until ``op_done``, and derives the offsets itself. The register file sends it
 the indices as it sends them to the lanes (interface specification, section Bank request).
 
+Bank queue
+----------
+
+Each lane's queue keeps 128 entries in two ``fakeregfile_128x64`` halves, the low half holding entry bits 63
+to 0 and the high half the rest of the 87-bit entry. The four newest entries are shadowed in flops, in one
+slot for each value of the entry address modulo 4. Every macro write to an address writes its slot too, and
+each slot has its own clock gate. A request is registered (stage 12), compared with the open entries
+(stage 13) and written (stage 14). Entries issue in allocation order, one a cycle. The issue choice comes 3
+cycles before ``bank_valid``, and a bank credit is spent there.
+
+We settled the following rules while model-checking the queue:
+
+.. csv-table::
+   :header: rule, decision
+   :widths: 6, 80
+
+   D1, "The compare also matches the request in the write stage, which is not yet in the shadow slots, and prefers it to them. Without this write-stage bypass a third request of one key merges behind a second (P1)."
+   D2, "A request marked last merges only into the newest entry and allocates otherwise, so its entry leaves after every other entry of its operation (M2)."
+   D3, "At the write the target is checked again. It must still be open, still hold the same address, not be chosen for issue in this cycle, and D2 must still hold, or the request allocates."
+   D4, "A request that meets the entry being issued allocates if the entry was chosen in the request's compare or write cycle. If the entry is chosen a cycle later the merge lands first and the read returns the merged entry. Either way each element reaches the bank once (P3)."
+   D5, "The issue choice may take the entry being allocated in the same write cycle, which gives Q = 5. Its shadow slot is written closed."
+   D6, "Shadow hits are taken newest first. ``cfg_merge_enable`` is sampled at the compare. Entries allocated while it is low stay open, so two open entries of one key can exist, which is harmless because a merge goes to the newest."
+   D7, "End markers never compare and are allocated closed."
+   D8, "A merge returns one crossbar credit from the write stage, after the re-check, and an allocated entry returns one at its issue choice. At most one ``xbar_credit`` pulse leaves a cycle, and a counter holds the credits owed."
+   D9, "The shadow slot of an entry is its address modulo 4, written through on every macro write to that slot."
+
+An entry is read the cycle after its issue choice, and the re-check refuses a merge write to an entry from
+the cycle it is chosen, so no macro address is read and written in one cycle.
+
+Model check
+~~~~~~~~~~~
+
+The queue was model-checked in Murphi before its RTL was written. ``make -C model/murphi all`` compiles
+three models with Rumur and runs each on 4 threads, in about 4 minutes together.
+
+.. csv-table::
+   :header: model, size, states, time, result
+   :widths: 16, 50, 10, 6, 18
+
+   ``queue_messages``, "one bank in full, with 4 queue entries that merge into the 3 newest open ones and a bank slice of 2, 2 tags, 2 lines, up to 3 requests and the last for each operation", "1,169,405", 26 s, "no error, every cover hit, the queue always drains"
+   ``queue_pipeline``, "cycle by cycle, with 4 entries, 2 shadow slots (address modulo 2, for 4 of 128), 2 bank credits, 4 crossbar credits, 3 requests in flight, 2 lines, 2 tags, 2 windows", "4,315,276", 123 s, "no error, every cover hit"
+   ``queue_pipeline_eviction``, "the pipeline model with 4 requests in flight, 1 window and 1 bank credit, so that a merge target can be evicted", "5,072,108", 88 s, "no error, every cover hit"
+
+What the models leave out:
+
+- The message model reduces every other bank to one end event for each operation. Its transfers are atomic,
+  the crossbar sends only the oldest operation and no groups, and a request may always allocate instead of
+  merging.
+- The pipeline models reduce the bank slice to a counter that drains at any time, and the crossbar counts a
+  returned credit in the same cycle.
+- None models the store and element-size fields, BIST, a reset in mid-traffic or a configuration change
+  other than merge enable.
+- Deadlock in the pipeline models rests on Rumur's stuttering detection alone. Their liveness property was
+  too slow at 4.3 million states and was dropped.
+
+Earlier versions of the models gave these counterexamples, each now a rule above and a row of the design
+review:
+
+.. csv-table::
+   :header: case, sequence, rule
+   :widths: 8, 62, 14
+
+   M1, "A request of line 0 allocates E0, a second allocates E1 through the bypass gap, and a third merges into E0, passing E1.", "D1, D6"
+   M2/P2, "R(A) allocates E0, R(B) allocates E1, and a last R(A) merges into E0. E0 leaves with last before E1 and the operation completes early.", D2
+   P1, "Three requests of one key in consecutive cycles with bank credits held. The second misses the first, which is being written, and allocates, and the third merges into the first.", D1
+   P3, "R1 and R2 of one key reach an empty queue in consecutive cycles. R1 is written and chosen for issue together, R2 matches it through the bypass, and its merge would write entry 0 as it is read. With the re-check R2 allocates entry 1, and the two entries leave five and six cycles after R1 enters.", "D3, D4"
+
 TLB refill
 ----------
 
 A miss freezes the lane's pipeline with the element held at the match stage and sends one request. The
-element is matched again when the response arrives, and nothing is read again from the index buffer. A fault
-response is not installed, and the element goes out as a translation fault.
+element is matched again when the response arrives, and nothing is read again from the index buffer. A
+response installs at the round-robin slot and loads the waiting element's hit vector with that slot. A
+fault response is not installed, and the element goes out as a translation fault.
+
+Each micro-TLB entry holds a VPN, a PPN, a large bit and a valid bit. A response with ``tlb_rsp_large``
+set installs a 2 MB page, which matches on ``VPN[35:9]`` alone and gives ``PA = {PPN[31:9], VA[20:0]}``, so
+a unit-stride stream over a large page runs without misses.
 
 The arbiter in the north strip keeps one request register and one generation bit for each lane and
 forwards requests round robin with the tag ``{generation, lane}``. A one-bit generation alone cannot tell a
-stale response after a flush and a reset in a row, so we add a barrier. It is set at every reset release and
-every flush. While it is set the arbiter sends one sync request, forwards no lane request and drops every
-response but the sync acknowledge. The second-level TLB answers the sync only after every earlier request,
-so every stale response arrives while the barrier stands. A flush also toggles every generation bit and
-clears every ``sent`` flag, so misses that were pending are sent again after the barrier, and a lane never
-waits for a response that was dropped. The flush pulse reaches the arbiter and the lanes through the same
-register depth, so a response forwarded before the arbiter saw the flush reaches its lane before the lane's
-own flush.
+stale response after a flush and a reset in a row, so we add a barrier. It is set at every reset release,
+which includes the end of a BIST run, and on every flush. While it is set the arbiter sends one sync
+request, forwards no lane request and drops every response but the sync acknowledge.
+
+The arbiter counts the syncs it has sent and those acknowledged, in 2 bits each. An acknowledge ends the
+barrier only when the two counts become equal, and an acknowledge with no sync outstanding is dropped. A
+response with ``tlb_rsp_sync`` set never matches a lane request, so a stray acknowledge cannot install a
+translation.
+
+The barrier relies on two duties of the second-level TLB:
+
+- It answers a sync only after every request it received before it, so every stale response arrives while
+  the barrier stands.
+- When this unit's ``rst_n`` is asserted it cancels, and never answers, every request of this unit that it
+  has not answered, a sync included. The barrier after the release then starts from a clean port.
+
+A flush also toggles every generation bit and clears every ``sent`` flag, so misses that were pending are
+sent again after the barrier, and a lane never waits for a response that was dropped. The lanes get the
+flush one register later than the arbiter's response path, so a response forwarded before the arbiter took
+the flush reaches its lane before the lane's own flush. A flush and an install in one cycle leave the
+micro-TLB flushed, and the waiting element uses its answer. Elements past the match stage keep the old
+translation.
 
 Resets
 ------
@@ -264,19 +335,25 @@ Resets
 ``rst_n`` and ``axi_rst_n`` each pass a synchronizer of two asynchronous-reset stages and two plain stages.
 The plain stages make the assertion synchronous too, because the logic behind them uses synchronous reset
 (ASAP7's scan flops have no asynchronous reset) and an asynchronous edge there would break its timing.
-``test_mode`` selects the raw pin so that the tester controls resets. ``trst_n`` resets the TAP controller and instruction register
-directly and reaches ``clk`` through a third synchronizer. The lanes get their reset from one top register
-after the ``clk`` synchronizer and register it once more, so with ``test_mode`` low the top leaves reset on
-the 4th rising ``clk`` edge after the pin rises and the lanes on the 6th.
+``test_mode`` selects the raw pin so that the tester controls resets. ``trst_n`` resets the TAP controller
+and instruction register directly and reaches ``clk`` through a third synchronizer.
+
+With ``test_mode`` low an assertion reaches the top logic at the second rising edge after the pin falls.
+The ports close from that edge, and a transfer taken before it is not lost. The lanes get their reset from
+one top register after the ``clk`` synchronizer and register it once more, so they follow two edges later.
+On release the top leaves reset on the 4th rising ``clk`` edge after the pin rises and the lanes on the 6th.
+
+A lane registers ``rst_n`` and ``bist_own`` once each, and its datapath reset is the OR of the two. Its
+BIST engine uses ``rst_n`` alone, and aborts when ownership falls while the March runs.
 
 - ``rst_n`` alone empties the sequencer, coalescer, crossbar, queues, bank and VRF slices, micro-TLBs and
-  index buffers, resets the credit counters and sets the refill barrier. The counters of ``vagu_axi_regs``
-  reset too. CTRL keeps its value and the AXI4-Lite port goes on answering.
+  index buffers, resets the credit and end counters and sets the refill barrier. The counters of
+  ``vagu_axi_regs`` reset too. CTRL keeps its value and the AXI4-Lite port goes on answering.
 - ``axi_rst_n`` alone returns ID and CTRL to their reset values and holds the AXI4-Lite handshake outputs
   low. The datapath runs on with the reset configuration. The flush toggle may show one change to ``clk``,
   which flushes the micro-TLBs once and is harmless.
-- ``trst_n`` alone puts the TAP in Test-Logic-Reset at once and aborts memory BIST. The datapath is not
-  touched unless BIST held it.
+- ``trst_n`` alone puts the TAP in Test-Logic-Reset at once, clears the MBIST_START register and aborts
+  memory BIST. The datapath is not touched unless BIST held it.
 
 The values of every port during and after each reset, and the first transfer after release, are tabulated
 in the interface specification, section Resets at the ports.
@@ -285,21 +362,30 @@ Memory BIST
 -----------
 
 Every macro is tested by March C- (10N) at speed with two data backgrounds (zeros and ones, then
-alternating bits). The lane's engine runs its three macros in parallel, and the two queue halves share
-addresses and data but compare separately. The 128-deep macros take 2 x 10 x 128 = 2,560 cycles, so the
-whole run takes about 2,600 cycles with the start pipeline, against 50,000 allowed.
+alternating bits). The lane's engine runs its three macros in parallel on one address sequence of 128,
+which the index buffer follows up to address 63. The two queue halves share addresses and data but compare
+separately. Reads and writes use the macros' separate ports in the same cycle, step ``s`` reading address
+``s`` and writing ``s - 1``, so a March element takes one cycle an address. Six elements over 128
+addresses with two backgrounds come to 1,536 cycles. The unit simulation measured 1,557 cycles from
+``bist_start`` until all 24 macros were done, against 50,000 allowed.
 
 Macro ownership is a ``clk`` flop in ``vagu_mbist_ctrl``:
 
-- The TAP toggles a start request in ``tck``, which is synchronized into ``clk``. Ownership sets only when
-  the datapath is idle (no accepted operation outstanding and every FIFO, queue and slice empty). Otherwise
-  the start is refused and reported in ``MBIST_STATUS``.
-- Once set, ``bist_start`` reaches all eight lanes through a pipeline of equal depth, so the 24 macros start
-  in the same cycle.
+- The TAP's MBIST_START register is a level, written at Update-DR and cleared by ``trst_n``.
+  ``vagu_mbist_ctrl`` synchronizes it into ``clk`` and acts on its rising edge only. Software writes 0 and
+  then 1 to start again, and a TAP reset cannot start a run.
+- A start first raises ``bist_request``, which holds ``op_ready`` and ``vrf_ready`` low. After 6 cycles,
+  enough for a transfer taken just before to show in the idle signal (the unit simulation measured 3), the
+  start is decided. Ownership sets if the datapath is idle (no accepted operation outstanding and every
+  FIFO, queue and slice empty). Otherwise the start is refused and reported in ``MBIST_STATUS`` until the
+  next start that is taken. A start while BIST already owns the macros is refused too.
+- Once set, ``bist_start`` and ``bist_own`` reach the lanes through two top register stages, the second a
+  copy for each lane column at the spine, so the 24 macros start in the same cycle.
 - While ownership is set the datapath is held in reset except the lanes' BIST engines, so its ports behave
   as in reset and no functional access reaches a macro. The macro wrappers select the BIST port.
 - Ownership clears when all 24 macros are done, on ``rst_n`` and on the synchronized ``trst_n``. The
-  datapath leaves BIST from reset, because the March has overwritten the queues and index buffers.
+  datapath leaves BIST from reset, because the March has overwritten the queues and index buffers. The
+  lanes leave it one cycle before the top.
 
 Results reach the TAP only after the synchronized done, or while they are static. The TAP controller and
 instruction register use non-scan flops with ``trst_n`` as their asynchronous reset, so a TAP with ``tck``
@@ -318,7 +404,8 @@ We use full scan with mux-D flops and the wrapped clock gate ``ICGx1_ASAP7_75t_R
 - A lockup latch sits at every step from the top into a lane and wherever a top segment changes between
   ``clk`` and ``aclk``. The latch holds the shifted bit for half a cycle against the skew between the
   two clocks. No chain crosses from one lane to another.
-- At the plan's flop counts a chain holds about 214 top flops and 475 lane flops. Segments and lane chains
+- At the first synthesis's 15,076 top registers and the plan's 3,800 lane flops a chain holds about 235
+  top flops and 475 lane flops. Segments and lane chains
   are balanced to one flop, so the longest chain is within a few flops of the shortest, far inside 5%.
 
 Flops left out of the chains:
@@ -328,7 +415,7 @@ Flops left out of the chains:
    :widths: 30, 60
 
    "TAP controller and instruction register", "asynchronous ``trst_n`` reset, which no ASAP7 scan flop has, and the tester drives the TAP itself"
-   "TAP data registers and the BIST start toggle", "on ``tck``, which is not a scan clock"
+   "TAP data registers, including the MBIST_START register", "on ``tck``, which is not a scan clock"
    "reset synchronizer stages (3 x 4)", "asynchronous reset on the first two, and ``test_mode`` bypasses all four, so nothing they hold is observed"
 
 The first stage of the ``tck`` to ``clk`` synchronizer is scanned but captures from a non-scan flop, so its
@@ -337,36 +424,42 @@ capture value is masked, and no chain ends on it.
 Floorplan
 ---------
 
-The die is 443 x 218 um (2.03:1). The lanes, 95 x 76 um each, stand in two rows of four. Lanes 0 to 3 form
-the north row in R0 with their spine edge to the south, lanes 4 to 7 the south row in MX with their spine
-edge to the north, west to east.
+The lanes, 95 x 76 um each, stand in two rows of four. Lanes 0 to 3 form the north row in R0 with their
+spine edge to the south, lanes 4 to 7 the south row in MX with their spine edge to the north, west to
+east. The floorplan script derives the die from the lane outline and the widths below, rounded up to whole
+sites and rows: 440.046 x 218.160 um (2.02:1).
 
 ======================  ==========  ================================================================
 region                  size        contents
 ======================  ==========  ================================================================
 spine                   36 um high  broadcast repeaters, coalescer and crossbar at the centre, clock
                                     trunk and H-tree
-north strip             15 um       north row's VRF and bank buses, AXI4-Lite registers, TLB arbiter
-south strip             15 um       south row's VRF and bank buses, TAP, BIST control, scan ports
-west strip              12 um       sequencer, VRF slices, clock entry and trunk
-east strip              21 um       bank slices
+north strip             15 um       north row's VRF and bank buses, TLB wires, AXI4-Lite registers,
+                                    TLB arbiter
+south strip             15 um       south row's VRF and bank buses, BIST wires, TAP, BIST control,
+                                    scan ports
+west strip              15 um       sequencer, VRF slices, clock entry and trunk
+east strip              15 um       bank slices
 channels between lanes  10 um       repeaters only
 ======================  ==========  ================================================================
 
-The width is 12 + 4 x 95 + 3 x 10 + 21 = 443 um and the height 15 + 76 + 36 + 76 + 15 = 218 um. The
-coalescer and crossbar sit at x = 217 um, the middle of the channel between lanes 1 and 2, so that the
-lanes' spine pins lie symmetric around them. Lane ``b`` owns bank ``b``, and the bank slices stand in the
-east strip in bank order, bank 0 at the north end.
+The width is 15 + 4 x 95 + 3 x 10 + 15 = 440 um and the height 15 + 76 + 36 + 76 + 15 = 218 um. The north
+and south strips are too narrow for their wires, and the floorplan must widen them to at least 23 um and
+16 um (section Spine and strip buses), which makes the die about 440 x 227 um (1.94:1). The coalescer and
+crossbar sit at x = 220 um, the middle of the channel between lanes 1 and 2, so that the lanes' spine pins
+lie symmetric around them. Lane ``b`` owns bank ``b``, and the bank slices stand in the east strip in bank
+order, bank 0 at the north end.
 
 Top pins:
 
-- The west edge holds ``op_*`` and ``op_done_*`` in the middle, ``vrf_*`` of lanes 0 to 3 in the north half
-  and of lanes 4 to 7 in the south half.
-- The east edge holds ``bank_*`` from bank 0 at the north end to bank 7 at the south end, 27 um and 114 pins
-  a bank.
-- The north edge holds ``tlb_*`` in the middle and ``s_axi_*`` in the west half.
-- The south edge holds ``clk``, ``aclk``, ``rst_n`` and ``axi_rst_n`` at the west end, and the TAP and scan
-  ports further east.
+- The west edge holds ``op_*`` and ``op_done_*`` beside the spine, ``vrf_*`` of lanes 0 to 3 beside the
+  north row and of lanes 4 to 7 beside the south row.
+- The east edge holds ``bank_*`` beside the lane that owns the bank, bank 0 at the north end and bank 7 at
+  the south end, about 22.5 um and 114 pins a bank.
+- The north edge holds ``tlb_*`` within 30 um of the middle and ``s_axi_*`` in the west half.
+- The south edge holds ``clk``, ``aclk``, ``rst_n`` and ``axi_rst_n`` in the first 15 um from the west
+  corner, then the TAP, ``scan_en`` and ``test_mode``. Each lane column has the 32 scan ports of its two
+  lanes below it.
 
 The lane's spine edge carries every lane port except ``vrf_*`` and ``bank_*``, which sit on the outer edge.
 
@@ -399,8 +492,8 @@ Spine and strip buses
 ~~~~~~~~~~~~~~~~~~~~~
 
 East-west top wires run on M4 and M6, and north-south wires on M5 and M7, which cross the lanes because the
-lanes route only to M6. M2 and M3 are left to the cells of the spine and strips. The pitches are from the
-ASAP7 technology LEF:
+lanes route only to M6. East-west wires therefore stay in the spine, the strips and the channels. M2 and M3
+are left to the cells of the spine and strips. The pitches are from the ASAP7 technology LEF:
 
 =====  ==========  =====  =============
 layer  direction   pitch  tracks per um
@@ -433,20 +526,50 @@ total                                                            709
 =====================================  ========================  =====
 
 At 27 wires per um the buses need 26 um. The spine's 36 um leaves 10 um for the clock trunk with its shields
-and for pin access at the centre, where all eight lanes' 1,070 request and crossbar wires end. The TLB,
-configuration, statistics, BIST and scan wires run north-south on M7 over the lanes and stay out of the
-spine.
+and for pin access at the centre, where all eight lanes' 1,070 request and crossbar wires end.
 
-The north and south strips carry most at the cut east of lanes 3 and 7, where each holds the four bank
-buses of its row, 4 x 89 = 356 wires or 13 um of tracks in a 15 um strip. Further west the VRF buses
-(66 wires a lane) replace bank buses that have not yet joined, and the count stays below 356.
+The TLB, configuration, statistics and BIST wires come from the lanes' spine edges north or south on M7
+over the lanes, and then run east-west in a strip. The north strip carries most just west of the TLB
+arbiter, which sits at the middle of the strip beside the ``tlb_*`` pins:
+
+=============================================================  =============================  =====
+bus                                                            width                          wires
+=============================================================  =============================  =====
+bank buses of lanes 0 and 1, east to their slices              89 a lane                      178
+VRF buses of lanes 2 and 3, from their slices in the west      66 a lane                      132
+TLB ports of lanes 0, 1, 4 and 5                               72 a lane (37 out, 35 in)      288
+statistics pulses of lanes 2, 3, 6 and 7                       2 a lane                       8
+flush, hash mode and merge enable                              3, shared by all lanes         3
+total                                                                                         609
+=============================================================  =============================  =====
+
+At 27 wires per um these need 22.6 um, so the north strip must be at least 23 um. The floorplan script
+still sets 15 um, which holds about 405 wires and leaves 204 without tracks. The floorplan must widen the
+strip before the top is routed. The global route of the first top placement, with 15 um strips, has its
+tightest spot at the north strip's edge over lane 3, at 114% of what detailed routing can fill.
+
+The south strip carries most at the same cut, where the TAP and BIST control in its west part send BIST
+wires east:
+
+=============================================================  =============================  =====
+bus                                                            width                          wires
+=============================================================  =============================  =====
+bank buses of lanes 4 and 5                                    89 a lane                      178
+VRF buses of lanes 6 and 7                                     66 a lane                      132
+``bist_done``, ``bist_fail``, ``bist_diag`` of lanes 2, 3,     27 a lane                      108
+6 and 7
+``bist_own``, ``bist_start``                                   2, shared                      2
+total                                                                                         420
+=============================================================  =============================  =====
+
+These need 15.6 um, so the south strip must be at least 16 um.
 
 In the west strip the four VRF buses of a row turn the corner at its ends, 264 wires or 10 um of the
-12 um. Its cells, about 2,000 flops and 1,000 um2, fill 39% of it.
+15 um. The sequencer and VRF slices take about 940 um2 of cells in synthesis, 29% of the strip.
 
-In the east strip the same 356 bank wires come down from each corner, 13 um of tracks over the slices.
-Its width follows from the cells. The eight slices hold 6,300 flops and about 2,700 um2 of cells, which
-take 21 um at 58% density. A 15 um strip would be 83% full.
+In the east strip the four bank buses of a row come down from each corner, 356 wires or 13 um of tracks
+over the slices. The eight slices take 1,874 um2 of cells in synthesis (cell areas from the ASAP7 cell
+LEF), 57% of a 15 x 218 um strip, near the placement density of 55%.
 
 Channels carry no bus. 10 um, under the 12 um limit, leaves a repeater column and pin access beside the
 lanes' flush macros.
@@ -463,8 +586,8 @@ Clock
 -----
 
 ``clk`` and ``aclk`` enter at the southwest corner. The ``clk`` trunk runs north in the west strip to the
-spine (109 um), then east to the centre at x = 217 um (211 um). From there an H-tree branches at x = 112 and
-322 um and again at the four lane centres, where a leaf in the spine feeds the facing pair of lanes. Each
+spine (109 um), then east to the centre at x = 220 um (212 um). From there an H-tree branches at x = 115 and
+325 um and again at the four lane centres, where a leaf in the spine feeds the facing pair of lanes. Each
 lane's clock pin is in the middle of its spine edge, 175 um of tree from the centre and 495 um from the
 pin. The top's own leaves hang from the same tree level and are delayed to match the lanes' own insertion.
 
@@ -509,12 +632,29 @@ Lane port budgets
 -----------------
 
 Every lane port is driven by a flop or feeds a flop, with at most a buffer between, so every path between
-the levels is one flop-to-flop cycle of 909 ps, less 27 ps of setup uncertainty. The launching and capturing
-registers sit on different trees, so each path also carries the 60 ps skew budget.
+the levels is one flop-to-flop cycle of 909 ps, less 27 ps of setup uncertainty. Both levels count their
+port budgets from the mean clock arrival at their own port registers, so neither side's budget hides the
+clock insertion of the other.
 
-On an input path the delay at the lane pin is the top register's clock to output and the top wire, plus the
-skew. On an output path the top needs the wire and its register's setup, plus the skew. At 95 ps clock to
-output, 30 ps setup and 60 ps per 100 um:
+The lane's constraints set one budget for every port, against that mean:
+
+=======================================  ============  =============  =======
+ports                                    input delay   output delay   at hold
+=======================================  ============  =============  =======
+functional ports, ``func``, ``capture``  500 ps        500 ps         0 ps
+and ``bist``
+scan ports, ``func``, ``capture`` and    500 ps        500 ps         0 ps
+``bist``
+scan ports, ``shift``                    5,000 ps      5,000 ps       0 ps
+=======================================  ============  =============  =======
+
+This leaves the lane 909 - 27 - 500 = 382 ps from an input pin to its register, and from its clock to an
+output pin. In shift each scan port gets half the 10 ns period, because the top's lockup latch passes the
+chain head on the falling edge.
+
+The top's side of each path must fit in the 500 ps. It holds the top register's clock to output or setup,
+the wire, and the distance between the mean clock arrivals of the two levels' port registers, which the
+60 ps skew budget bounds. At 95 ps clock to output, 30 ps setup and 60 ps per 100 um:
 
 .. csv-table::
    :header: lane ports, dir, top register, wire (um), top path (ps), with skew (ps)
@@ -529,27 +669,14 @@ output, 30 ps setup and 60 ps per 100 um:
    "``vrf_valid``, ``vrf_data``", in, VRF slice, 370, 317, 377
    ``vrf_credit``, out, VRF slice, 370, 252, 312
    "``tlb_req_valid``, ``tlb_req_vpn``", out, TLB arbiter, 280, 198, 258
-   "``tlb_rsp_valid``, ``tlb_rsp_ppn``, ``tlb_rsp_fault``", in, TLB arbiter, 280, 263, 323
+   "``tlb_rsp_valid``, ``tlb_rsp_ppn``, ``tlb_rsp_fault``, ``tlb_rsp_large``", in, TLB arbiter, 280, 263, 323
    "``cfg_flush``, ``cfg_hash_mode``, ``cfg_merge_enable``", in, north strip, 450, 365, 425
    "``stat_tlb_miss``, ``stat_merge``", out, north strip, 450, 300, 360
    "``rst_n``, ``bist_own``, ``bist_start``", in, "reset register, BIST control", 470, 377, 437
    "``bist_done``, ``bist_fail``, ``bist_diag``", out, BIST control, 470, 312, 372
 
-The worst input reaches the lane pin 437 ps after the clock and the worst output must leave the lane
-372 ps before the next edge. The lane's side needs only its port register and a buffer, so we give it
-150 ps from an input pin to its register and 200 ps from its clock to an output pin, and leave the rest to
-the top. The lane's
-constraints set, for every port:
-
-============  =======================  =======
-budget        value                    at hold
-============  =======================  =======
-input delay   909 - 27 - 150 = 732 ps  0 ps
-output delay  909 - 27 - 200 = 682 ps  0 ps
-============  =======================  =======
-
-The top then keeps at least 295 ps beyond its worst wire, enough for the full 100 ps skew limit and for a
-slower placement than planned. Hold across the boundary is repaired on the top's side, which carries the
-skew. ``cfg_hash_mode`` and ``cfg_merge_enable`` come from the ``aclk`` CTRL register, and since ``aclk`` is
-synchronous that path is timed as one ``clk`` cycle. The scan ports run at the shift clock, and ``lane_id``
-is tied at the top. The top's own port budgets are in the integration notes.
+The worst path, 437 ps from the reset register to a far lane, leaves 63 ps of the 500 ps for a slower
+placement than planned. Hold across the boundary is repaired on the top's side, which carries the skew.
+``cfg_hash_mode`` and ``cfg_merge_enable`` come from the ``aclk`` CTRL register, and since ``aclk`` is
+synchronous that path is timed as one ``clk`` cycle. ``lane_id`` is a different constant in each copy and
+is timed like any other input. The top's own port budgets are in the integration notes.
