@@ -1,0 +1,124 @@
+set platform $::env(FLOW_HOME)/platforms/asap7
+
+proc read_libraries {} {
+    global platform
+    foreach vt {RVT LVT SLVT} {
+        set lib $platform/lib/NLDM
+        read_liberty $lib/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
+        read_liberty $lib/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz
+        read_liberty $lib/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz
+        read_liberty $lib/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz
+        read_liberty $lib/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz
+    }
+    foreach macro {fakeregfile_64x64 fakeregfile_128x64} {
+        read_liberty $platform/lib/NLDM/$macro.lib
+    }
+}
+
+proc read_physical {} {
+    global platform
+    read_lef $platform/lef/asap7_tech_1x_201209.lef
+    foreach vt {R L SL} {
+        read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+    }
+    foreach macro {fakeregfile_64x64 fakeregfile_128x64} {
+        read_lef $platform/lef/$macro.lef
+    }
+}
+
+# Timing view of a stage: constraints, wire values and the tool's own settings, if the make include gives any.
+# A constraint that names nothing is an error here, since it would leave its paths untimed.
+proc read_timing {} {
+    global design platform
+    with_output_to_variable messages { read_sdc constraints/$design/func.sdc }
+    puts -nonewline $messages
+    if {[regexp {not found|does nothing} $messages]} {
+        fail "a constraint in constraints/$design/func.sdc matches nothing"
+    }
+    source $platform/setRC.tcl
+    set_dont_use $::dont_use
+    if {[info exists ::env(LAYOUT_HOOKS)] && $::env(LAYOUT_HOOKS) ne ""} {
+        source $::env(LAYOUT_HOOKS)
+    }
+}
+
+proc open_stage {stage} {
+    global design
+    read_libraries
+    read_db build/$design/$stage/$stage.odb
+    read_timing
+}
+
+proc save_stage {stage} {
+    global design
+    file mkdir build/$design/$stage
+    write_db build/$design/$stage/$stage.odb
+    write_def build/$design/$stage/$stage.def
+}
+
+proc fail {message} {
+    puts "FLOW FAIL: $message"
+    exit 1
+}
+
+# CHECKS
+proc check_constrained {} {
+    with_output_to_variable report { check_setup -verbose }
+    if {[string trim $report] ne ""} {
+        puts $report
+        fail "timing setup is not clean: unconstrained endpoints, missing clocks or loops"
+    }
+}
+
+# Macros must be fixed inside the core, on the manufacturing grid and apart from each other.
+proc check_macros {} {
+    set block [ord::get_db_block]
+    set grid [[ord::get_db_tech] getManufacturingGrid]
+    set core [$block getCoreArea]
+    set boxes {}
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        set name [$inst getName]
+        if {![$inst isFixed]} {
+            fail "macro $name is not fixed"
+        }
+        if {[$box xMin] % $grid || [$box yMin] % $grid} {
+            fail "macro $name is off the manufacturing grid"
+        }
+        if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+            fail "macro $name lies outside the core"
+        }
+        foreach {other x0 y0 x1 y1} $boxes {
+            if {[$box xMin] < $x1 && $x0 < [$box xMax] && [$box yMin] < $y1 && $y0 < [$box yMax]} {
+                fail "macro $name overlaps $other"
+            }
+        }
+        lappend boxes $name [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+    }
+}
+
+# Before legalization the cells are off their rows, so only the grid itself is checked then.
+proc check_supplies {{cells placed}} {
+    set unconnected 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        foreach iterm [$inst getITerms] {
+            if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+                puts "unconnected supply pin [$inst getName]/[[$iterm getMTerm] getName]"
+                incr unconnected
+            }
+        }
+    }
+    if {$unconnected} {
+        fail "$unconnected supply pins unconnected"
+    }
+    set options {}
+    if {$cells ne "placed"} {
+        set options -floorplanning
+    }
+    foreach net {VDD VSS} {
+        if {[catch {check_power_grid -net $net {*}$options}]} {
+            fail "supply net $net does not reach every pin"
+        }
+    }
+}

@@ -1,0 +1,61 @@
+source flow/common/stage.tcl
+source flow/vagu_lane/settings.tcl
+open_stage pdn
+
+# SCAN FLOPS
+# Each DFFHQN becomes the SDFH of its size and threshold. Both have only QN, so the data path is unchanged,
+# and the chains, which run QN to SI, invert from flop to flop.
+set block [ord::get_db_block]
+set db [ord::get_db]
+set scan_enable [[$block findBTerm scan_en] getNet]
+set swapped 0
+foreach inst [$block getInsts] {
+    set name [[$inst getMaster] getName]
+    if {![regexp {^DFFHQNx([123])_ASAP7_75t_(R|L|SL)$} $name -> size flavour]} continue
+    set excluded 0
+    foreach pattern $scan_exclude {
+        if {[string match $pattern [$inst getName]]} {
+            set excluded 1
+        }
+    }
+    if {$excluded} continue
+    set twin [$db findMaster SDFHx${size}_ASAP7_75t_$flavour]
+    if {$twin eq "NULL"} {
+        fail "no scan twin for [$inst getName] ($name)"
+    }
+
+    # The twin has two more pins, so it replaces the flop under the same name.
+    set inst_name [$inst getName]
+    set nets {}
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL"} {
+            dict set nets [[$iterm getMTerm] getName] [$iterm getNet]
+        }
+    }
+    odb::dbInst_destroy $inst
+    set scan_flop [odb::dbInst_create $block $twin $inst_name]
+    dict for {pin net} $nets {
+        [$scan_flop findITerm $pin] connect $net
+    }
+    [$scan_flop findITerm SE] connect $scan_enable
+    incr swapped
+}
+puts "scan flops: $swapped"
+
+# Every remaining flop must be on the excluded list.
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isSequential] || [$master isBlock]} continue
+    if {[string match SDFH* [$master getName]] || [string match ICG* [$master getName]]} continue
+    set excluded 0
+    foreach pattern $scan_exclude {
+        if {[string match $pattern [$inst getName]]} {
+            set excluded 1
+        }
+    }
+    if {!$excluded} {
+        fail "flop [$inst getName] ([$master getName]) has no scan twin"
+    }
+}
+
+save_stage scan_swap

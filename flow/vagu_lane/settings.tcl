@@ -1,0 +1,43 @@
+set design vagu_lane
+
+# FLOORPLAN
+# Cells and macros of the synthesized netlist fill this share of the core.
+set utilization 0.54
+set utilization_band 0.03
+set aspect 1.25
+set core_margin 2.16
+set site asap7sc7p5t
+set macro_halo 2.16
+set tap_cell TAPCELL_ASAP7_75t_R
+set tap_distance 20
+
+# PINS
+# Edges are named as the lane stands in the north row, with the spine edge south and the outer edge north.
+# Each group gets a stretch of its edge, as shares of the die width from the west.
+set pin_layer_vertical M5
+set pin_layer_horizontal M4
+set pin_groups {
+    seq    bottom 0.02 0.34 {seq_valid seq_data* seq_credit lane_id* rst_n}
+    test   bottom 0.34 0.48 {bist_own bist_start bist_done* bist_fail* bist_diag* scan_in* scan_out* scan_en test_mode}
+    clock  bottom 0.49 0.51 {clk}
+    tlb    bottom 0.52 0.64 {tlb_* cfg_* stat_*}
+    req    bottom 0.64 0.76 {req_valid req_data* req_credit}
+    xbar   bottom 0.76 0.88 {xbar_valid xbar_data* xbar_credit}
+    vrf    top    0.12 0.45 {vrf_valid vrf_data* vrf_credit}
+    bank   top    0.55 0.88 {bank_valid bank_data* bank_credit}
+}
+
+# ROUTING
+set routing_layers M2-M6
+
+# PLACEMENT
+set placement_density 0.62
+
+# Repair takes no cell that synthesis may not take, such as the weakest drives and the flops without a scan twin.
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_*}
+
+# SCAN
+set scan_chains 8
+set scan_balance 0.05
+set scan_exclude {*reset_sync*}
+set sync_first_stages {*sync*stage1*}

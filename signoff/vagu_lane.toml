@@ -1,0 +1,65 @@
+include = "signoff/vagu_lane.limits.toml"
+design = "designs/vagu_lane.json"
+
+[files]
+synth = "build/vagu_lane/synth/synth.v"
+def = "build/vagu_lane/final/final.def"
+gds = "build/vagu_lane/final/final.gds"
+
+# MODES
+
+[[mode]]
+name = "func"
+sdc = ["constraints/vagu_lane/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/vagu_lane/shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/vagu_lane/capture.sdc"]
+
+[[mode]]
+name = "bist"
+sdc = ["constraints/vagu_lane/bist.sdc"]
+
+# MACROS
+
+[[macro]]
+name = "fakeregfile_64x64"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_64x64.lef"
+lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib" }
+model = ["tb/models/fakeregfile_64x64.v"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_128x64.lef"
+lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib" }
+model = ["tb/models/fakeregfile_128x64.v"]
+
+# SCAN
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped and chains stitched by location after placement"
+
+# PORT BUDGETS
+# Every lane port is one flop-to-flop cycle with a top register. Scan ports get half the shift period.
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
