@@ -2,6 +2,7 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 
 include tools/tools.mk
+include tools/checks.mk
 include flow/vagu/top.mk
 
 LANE := build/vagu_lane
@@ -9,8 +10,8 @@ LANE_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("desi
 LANE_SETTINGS := flow/common/stage.tcl flow/vagu_lane/settings.tcl $(sort $(wildcard constraints/vagu_lane/*.sdc)) \
 	tools/tools.mk tools/layout_hooks.tcl
 
-.PHONY: synth-lane floorplan-lane place-lane ci-flow equiv-lane check-floorplan check-floorplan-bad pictures-lane \
-	early-lane clean FORCE
+.PHONY: synth-lane floorplan-lane place-lane cts-lane route-lane eco-lane gds-lane views-lane signoff-lane ci-flow \
+	equiv-lane check-floorplan check-floorplan-bad pictures-lane early-lane clean FORCE
 
 # STAGE INPUTS
 # Each stage keeps a hash of its inputs' content. The hash file is rewritten only when the content changes,
@@ -34,6 +35,11 @@ $(LANE)/synth/synth.v: $(LANE)/synth/inputs.sha256
 # LAYOUT STAGES
 floorplan-lane: $(LANE)/floorplan/floorplan.odb
 place-lane: $(LANE)/detail_place/detail_place.odb
+cts-lane: $(LANE)/cts/cts.odb
+route-lane: $(LANE)/route/route.odb
+eco-lane: $(LANE)/final/final.odb
+gds-lane: $(LANE)/final/final.gds
+views-lane: $(LANE)/views/vagu_lane.lef $(foreach corner,slow typical fast,$(LANE)/views/vagu_lane_$(corner).lib)
 
 $(LANE)/floorplan/inputs.sha256: $(LANE)/synth/synth.v flow/vagu_lane/floorplan.tcl $(LANE_SETTINGS)
 $(LANE)/pdn/inputs.sha256: $(LANE)/floorplan/floorplan.odb flow/vagu_lane/pdn.tcl $(LANE_SETTINGS)
@@ -41,12 +47,48 @@ $(LANE)/scan_swap/inputs.sha256: $(LANE)/pdn/pdn.odb flow/vagu_lane/scan_swap.tc
 $(LANE)/place/inputs.sha256: $(LANE)/scan_swap/scan_swap.odb flow/vagu_lane/place.tcl $(LANE_SETTINGS)
 $(LANE)/scan_stitch/inputs.sha256: $(LANE)/place/place.odb flow/vagu_lane/scan_stitch.tcl $(LANE_SETTINGS)
 $(LANE)/detail_place/inputs.sha256: $(LANE)/scan_stitch/scan_stitch.odb flow/vagu_lane/detail_place.tcl $(LANE_SETTINGS)
+$(LANE)/cts/inputs.sha256: $(LANE)/detail_place/detail_place.odb flow/vagu_lane/cts.tcl $(LANE_SETTINGS)
+$(LANE)/route/inputs.sha256: $(LANE)/cts/cts.odb flow/vagu_lane/route.tcl $(LANE_SETTINGS)
 
 define layout_stage
 $(LANE)/$(1)/$(1).odb: $(LANE)/$(1)/inputs.sha256
 	$$(call run_layout,flow/vagu_lane/$(1).tcl,$(LANE)/$(1)/$(1).log)
 endef
-$(foreach stage,floorplan pdn scan_swap place scan_stitch detail_place,$(eval $(call layout_stage,$(stage))))
+$(foreach stage,floorplan pdn scan_swap place scan_stitch detail_place cts route,$(eval $(call layout_stage,$(stage))))
+
+# ECO
+# The last repairs run as a script on the routed database and write the final one.
+$(LANE)/final/inputs.sha256: $(LANE)/route/route.odb flow/vagu_lane/eco.tcl $(LANE_SETTINGS)
+
+$(LANE)/final/final.odb: $(LANE)/final/inputs.sha256
+	$(call run_layout,flow/vagu_lane/eco.tcl,$(LANE)/final/eco.log)
+
+# GDS
+# The register files have no layout of their own and stay empty cells.
+KIT := $(FLOW_HOME)/platforms/asap7
+LANE_LEFS := $(KIT)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(KIT)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	$(KIT)/lef/fakeregfile_64x64.lef $(KIT)/lef/fakeregfile_128x64.lef
+LANE_GDS := $(foreach vt,R L SL,$(KIT)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(LANE)/final/final.gds: $(LANE)/final/final.odb flow/vagu_lane/gds.py
+	klayout -zz -rd design=vagu_lane -rd def_file=$(LANE)/final/final.def -rd tech_file=$(KIT)/KLayout/asap7.lyt \
+		-rd lef_files="$(LANE_LEFS)" -rd gds_files="$(LANE_GDS)" -rd allow_empty="fakeregfile_.*" \
+		-rd out_file=$@ -r flow/vagu_lane/gds.py > $(LANE)/final/gds.log 2>&1 || { tail -n 20 $(LANE)/final/gds.log; exit 1; }
+
+# VIEWS
+# The abstract, netlist and parasitics first, then one timing model a corner, each in a session of its own.
+$(LANE)/views/inputs.sha256: $(LANE)/final/final.odb flow/vagu_lane/views.tcl $(LANE_SETTINGS)
+
+$(LANE)/views/vagu_lane.lef: $(LANE)/views/inputs.sha256
+	VIEW=abstract $(call run_layout,flow/vagu_lane/views.tcl,$(LANE)/views/abstract.log)
+
+$(LANE)/views/vagu_lane_%.lib: $(LANE)/views/vagu_lane.lef
+	VIEW=$* $(call run_layout,flow/vagu_lane/views.tcl,$(LANE)/views/$*.log)
+
+# SIGN-OFF
+# One whole run at a time on this machine.
+signoff-lane: $(LANE)/final/final.gds views-lane
+	signoff run signoff/vagu_lane.toml --out build/signoff/vagu_lane
 
 # CONTINUOUS INTEGRATION
 # Synthesis through global placement and scan stitching. The stages stop on an unconstrained endpoint, a
@@ -75,14 +117,20 @@ check-floorplan-bad: $(LANE)/detail_place/detail_place.odb
 	fi
 
 # PICTURES
-pictures-lane: runs/vagu_lane_place.png runs/vagu_lane_place_paths.txt
+pictures-lane: runs/vagu_lane_place.png runs/vagu_lane_place_paths.txt runs/vagu_lane.png
 
 runs/vagu_lane_place.png: $(LANE)/detail_place/detail_place.odb flow/vagu_lane/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(LANE)/detail_place/detail_place.def PICTURE=$@ \
 		openroad -no_splash -exit flow/vagu_lane/picture.tcl > $(LANE)/detail_place/picture.log 2>&1
+
+runs/vagu_lane.png: $(LANE)/final/final.odb flow/vagu_lane/picture_route.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(LANE)/final/final.def PICTURE=$@ \
+		openroad -no_splash -exit flow/vagu_lane/picture_route.tcl > $(LANE)/final/picture.log 2>&1
 
 runs/vagu_lane_place_paths.txt: $(LANE)/detail_place/detail_place.odb
 	{ head -n 2 $(LANE)/detail_place/summary.txt; echo; cat $(LANE)/detail_place/paths_summary.txt; } > $@
 
 clean:
 	rm -rf $(LANE) $(TOP)
+
+include checks.mk

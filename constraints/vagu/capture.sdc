@@ -1,0 +1,30 @@
+# CLOCKS
+create_clock -name clk -period 909 [get_ports clk]
+
+# The core's clock generator divides clk by two again for capture, with the same phase as in
+# functional mode, and sends the result in on its own port. No path joins the two ports inside
+# the block, so the timer takes the source latency of aclk as zero.
+create_generated_clock -name aclk -source [get_ports clk] -divide_by 2 [get_ports aclk]
+
+create_clock -name tck -period 40000 [get_ports tck]
+
+set_clock_uncertainty -setup 27 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# CASE ANALYSIS
+# scan muxes on their data inputs
+set_case_analysis 0 [get_ports scan_en]
+# The tester drives the resets directly in test mode, so the synchronizers are bypassed.
+set_case_analysis 1 [get_ports test_mode]
+
+# ON-CHIP VARIATION
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# INTERFACE
+# The tester drives and strobes the chains at the shift clock. Their ports get 30% of the mode's
+# clk period, so that the at-speed modes keep them registered near the south edge as well.
+set scan_budget 273
+source constraints/vagu/interface.sdc

@@ -1,0 +1,30 @@
+# CLOCKS
+create_clock -name clk -period 10000 [get_ports clk]
+
+# While scan_en is high the core's clock generator passes the shift clock undivided on aclk, so
+# that one chain can hold flops of both clocks. No path joins the two ports inside the block, so
+# the timer takes the source latency of aclk as zero.
+create_generated_clock -name aclk -source [get_ports clk] -divide_by 1 [get_ports aclk]
+
+create_clock -name tck -period 40000 [get_ports tck]
+
+set_clock_uncertainty -setup 27 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# CASE ANALYSIS
+# scan muxes on their scan inputs and clock gates open
+set_case_analysis 1 [get_ports scan_en]
+# The tester drives the resets directly in test mode, so the synchronizers are bypassed.
+set_case_analysis 1 [get_ports test_mode]
+
+# ON-CHIP VARIATION
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# INTERFACE
+# The tester drives and strobes the chains at the shift clock. Their ports get 30% of the mode's
+# clk period, so that the at-speed modes keep them registered near the south edge as well.
+set scan_budget 3000
+source constraints/vagu/interface.sdc
