@@ -41,11 +41,12 @@ module vagu_coalescer (
 
     // GROUP DESCRIPTOR FIFO
     reg  [3:0]   group_write;
-    reg  [3:0]   group_read;
+    reg  [GROUP_DEPTH-1:0] group_read;      // one-hot head entry
     reg  [4:0]   group_count;
     wire [27:0]  group_entry [0:GROUP_DEPTH-1];
-    wire [27:0]  group_head;
+    reg  [27:0]  group_head;
     wire         group_present;
+    wire [4:0]   group_count_hold;
 
     genvar e;
     generate
@@ -68,22 +69,29 @@ module vagu_coalescer (
         end
     endgenerate
 
-    assign group_head = group_entry[group_read];
+    always @* begin
+        group_head = 28'd0;
+        for (i = 0; i < GROUP_DEPTH; i = i + 1) begin
+            group_head = group_head | (group_entry[i] & {28{group_read[i]}});
+        end
+    end
+
     assign group_present = group_count != 5'd0;
+    assign group_count_hold = group_count + {4'd0, group_valid};
 
     always @(posedge clk) begin
         if (rst) begin
             group_write <= 4'd0;
-            group_read <= 4'd0;
+            group_read <= {{(GROUP_DEPTH-1){1'b0}}, 1'b1};
             group_count <= 5'd0;
         end else begin
             if (group_valid) begin
                 group_write <= group_write + 4'd1;
             end
             if (fire) begin
-                group_read <= group_read + 4'd1;
+                group_read <= {group_read[GROUP_DEPTH-2:0], group_read[GROUP_DEPTH-1]};
             end
-            group_count <= group_count + {4'd0, group_valid} - {4'd0, fire};
+            group_count <= fire ? group_count_hold - 5'd1 : group_count_hold;
         end
     end
 
@@ -118,11 +126,12 @@ module vagu_coalescer (
     generate
         for (l = 0; l < 8; l = l + 1) begin : g_lane
             reg  [2:0]  write_pointer;
-            reg  [2:0]  read_pointer;
+            reg  [7:0]  read_select;    // one-hot head entry
             reg  [3:0]  count;
             reg         credit_q;
             wire [42:0] entry_data [0:7];
             wire [42:0] head;
+            wire [3:0]  count_hold;
 
             for (e = 0; e < 8; e = e + 1) begin : g_entry
                 reg  [42:0] entry;
@@ -142,12 +151,20 @@ module vagu_coalescer (
                 assign entry_data[e] = entry;
             end
 
-            assign head = entry_data[read_pointer];
+            assign head = ({43{read_select[0]}} & entry_data[0]) |
+                          ({43{read_select[1]}} & entry_data[1]) |
+                          ({43{read_select[2]}} & entry_data[2]) |
+                          ({43{read_select[3]}} & entry_data[3]) |
+                          ({43{read_select[4]}} & entry_data[4]) |
+                          ({43{read_select[5]}} & entry_data[5]) |
+                          ({43{read_select[6]}} & entry_data[6]) |
+                          ({43{read_select[7]}} & entry_data[7]);
+            assign count_hold = count + {3'd0, lane_req_valid[l]};
 
             always @(posedge clk) begin
                 if (rst) begin
                     write_pointer <= 3'd0;
-                    read_pointer <= 3'd0;
+                    read_select <= 8'd1;
                     count <= 4'd0;
                     credit_q <= 1'b0;
                 end else begin
@@ -155,9 +172,9 @@ module vagu_coalescer (
                         write_pointer <= write_pointer + 3'd1;
                     end
                     if (lane_pop[l]) begin
-                        read_pointer <= read_pointer + 3'd1;
+                        read_select <= {read_select[6:0], read_select[7]};
                     end
-                    count <= count + {3'd0, lane_req_valid[l]} - {3'd0, lane_pop[l]};
+                    count <= lane_pop[l] ? count_hold - 4'd1 : count_hold;
                     credit_q <= lane_pop[l];
                 end
             end
@@ -188,8 +205,10 @@ module vagu_coalescer (
     wire         operation_dropped;
     wire [7:0]   faulted;
     wire [7:0]   fault_at_or_below;
+    wire [7:0]   first_fault;
     wire         new_fault;
-    reg  [2:0]   first_fault_lane;
+    wire [2:0]   first_fault_lane;
+    wire         first_fault_cause;
     wire [7:0]   element_valid;
 
     assign operation_cancelled = head_first ? stop_q : cancelled_q;
@@ -203,14 +222,12 @@ module vagu_coalescer (
         end
     endgenerate
 
-    always @* begin
-        first_fault_lane = 3'd0;
-        for (i = 7; i >= 0; i = i - 1) begin
-            if (faulted[i]) begin
-                first_fault_lane = i[2:0];
-            end
-        end
-    end
+    // First fault as a one-hot, so that its lane number and cause need no priority mux.
+    assign first_fault = faulted & ~{fault_at_or_below[6:0], 1'b0};
+    assign first_fault_lane[0] = first_fault[1] | first_fault[3] | first_fault[5] | first_fault[7];
+    assign first_fault_lane[1] = first_fault[2] | first_fault[3] | first_fault[6] | first_fault[7];
+    assign first_fault_lane[2] = first_fault[4] | first_fault[5] | first_fault[6] | first_fault[7];
+    assign first_fault_cause = (first_fault & lane_cause) != 8'd0;
 
     // Every element above the first faulting one in element order is dropped.
     assign element_valid = head_mask & ~fault_at_or_below & {8{!operation_dropped}};
@@ -236,7 +253,7 @@ module vagu_coalescer (
     always @(posedge clk) begin
         if (fire & new_fault) begin
             fault_q <= 1'b1;
-            fault_cause_q <= lane_cause[first_fault_lane];
+            fault_cause_q <= first_fault_cause;
             fault_element_q <= {head_group, first_fault_lane};
         end else if (fire & head_first) begin
             fault_q <= 1'b0;
@@ -254,7 +271,7 @@ module vagu_coalescer (
 
     assign record_fault = operation_cancelled | new_fault | (!head_first & fault_q);
     assign record_cause = operation_cancelled ? 2'd3 :
-                          new_fault ? {lane_cause[first_fault_lane], !lane_cause[first_fault_lane]} :
+                          new_fault ? {first_fault_cause, !first_fault_cause} :
                           (!head_first & fault_q) ? {fault_cause_q, !fault_cause_q} :
                           2'd0;
     assign record_element = operation_cancelled ? 12'd0 :
@@ -274,10 +291,10 @@ module vagu_coalescer (
         end
     end
 
+    // The record is read only with record_valid, so it is loaded in every cycle and the group
+    // handshake stays off its path.
     always @(posedge clk) begin
-        if (fire & head_last) begin
-            record_data_q <= {record_element, record_cause, record_fault};
-        end
+        record_data_q <= {record_element, record_cause, record_fault};
     end
 
     assign record_valid = record_valid_q;

@@ -83,6 +83,18 @@ module vagu_crossbar (
     reg  [7:0]   credit_ok;
     reg  [7:0]   credit_full;
 
+    // Two or more of eight, as a tree of halves.
+    function at_least_two;
+        input [7:0] hit;
+        reg         low_two;
+        reg         high_two;
+        begin
+            low_two = (hit[0] & hit[1]) | (hit[2] & hit[3]) | ((hit[0] | hit[1]) & (hit[2] | hit[3]));
+            high_two = (hit[4] & hit[5]) | (hit[6] & hit[7]) | ((hit[4] | hit[5]) & (hit[6] | hit[7]));
+            at_least_two = low_two | high_two | ((hit[3:0] != 4'd0) & (hit[7:4] != 4'd0));
+        end
+    endfunction
+
     // PER-BANK SELECT
     // The lowest waiting slot of each bank goes this cycle. A bank with two or more waiting
     // slots holds the group for another cycle.
@@ -95,6 +107,8 @@ module vagu_crossbar (
     reg  [7:0]   multiple_next;
     reg  [7:0]   load_present;
     reg  [7:0]   load_multiple;
+    reg  [7:0]   load_hit [0:7];
+    reg  [7:0]   next_hit [0:7];
     reg  [7:0]   seen;
     reg          group_done;
 
@@ -115,21 +129,18 @@ module vagu_crossbar (
             end
         end
         pending_next = pending & ~sent_slot;
+
+        // Bank present and bank multiple are formed as flat sums of pairs rather than a chain
+        // over the slots, because the load terms end the coalescer's compare cycle.
         for (b = 0; b < 8; b = b + 1) begin
-            present_next[b] = 1'b0;
-            multiple_next[b] = 1'b0;
-            load_present[b] = 1'b0;
-            load_multiple[b] = 1'b0;
             for (k = 0; k < 8; k = k + 1) begin
-                if (pending_next[k] & (slot_bank[k] == b[2:0])) begin
-                    multiple_next[b] = present_next[b];
-                    present_next[b] = 1'b1;
-                end
-                if (merge_request[k] & (merge_bank[3*k+:3] == b[2:0])) begin
-                    load_multiple[b] = load_multiple[b] | load_present[b];
-                    load_present[b] = 1'b1;
-                end
+                next_hit[b][k] = pending_next[k] & (slot_bank[k] == b[2:0]);
+                load_hit[b][k] = merge_request[k] & (merge_bank[3*k+:3] == b[2:0]);
             end
+            present_next[b] = next_hit[b] != 8'd0;
+            load_present[b] = load_hit[b] != 8'd0;
+            multiple_next[b] = at_least_two(next_hit[b]);
+            load_multiple[b] = at_least_two(load_hit[b]);
         end
         group_done = 1'b1;
         for (b = 0; b < 8; b = b + 1) begin
@@ -211,6 +222,17 @@ module vagu_crossbar (
     assign xbar_valid = out_valid;
 
     // CREDIT COUNT
+    // Both outcomes of a send are counted ahead, and send only selects.
+    reg  [7:0]   credit_hold [0:7];
+    reg  [7:0]   credit_spent [0:7];
+
+    always @* begin
+        for (b = 0; b < 8; b = b + 1) begin
+            credit_hold[b] = credit_count[b] + {7'd0, credit_q[b]};
+            credit_spent[b] = credit_hold[b] - 8'd1;
+        end
+    end
+
     always @(posedge clk) begin
         for (b = 0; b < 8; b = b + 1) begin
             if (rst) begin
@@ -218,11 +240,16 @@ module vagu_crossbar (
                 credit_count[b] <= QUEUE_CREDITS;
                 credit_ok[b] <= 1'b1;
                 credit_full[b] <= 1'b1;
+            end else if (send[b]) begin
+                credit_q[b] <= xbar_credit[b];
+                credit_count[b] <= credit_spent[b];
+                credit_ok[b] <= credit_spent[b] != 8'd0;
+                credit_full[b] <= credit_spent[b] == QUEUE_CREDITS;
             end else begin
                 credit_q[b] <= xbar_credit[b];
-                credit_count[b] <= credit_count[b] - {7'd0, send[b]} + {7'd0, credit_q[b]};
-                credit_ok[b] <= (credit_count[b] - {7'd0, send[b]} + {7'd0, credit_q[b]}) != 8'd0;
-                credit_full[b] <= (credit_count[b] - {7'd0, send[b]} + {7'd0, credit_q[b]}) == QUEUE_CREDITS;
+                credit_count[b] <= credit_hold[b];
+                credit_ok[b] <= credit_hold[b] != 8'd0;
+                credit_full[b] <= credit_hold[b] == QUEUE_CREDITS;
             end
         end
     end

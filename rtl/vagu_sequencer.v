@@ -102,14 +102,11 @@ module vagu_sequencer (
     assign lane_seq_data  = {spine_data, spine_data};
 
     // OPERATION CREDITS
-    // The ready check is split into the cases with and without an acceptance this cycle, so
-    // that op_valid only selects between two finished terms.
     reg  [7:0]   seq_credit_q;
     reg  [3:0]   op_credit [0:7];
     reg          op_credit_one;
     reg          op_credit_two;
     reg          op_credit_full;
-    wire         op_credit_ok_next;
 
     always @* begin
         op_credit_one = 1'b1;
@@ -121,8 +118,6 @@ module vagu_sequencer (
             op_credit_full = op_credit_full & (op_credit[i] == OP_CREDITS);
         end
     end
-
-    assign op_credit_ok_next = accept ? op_credit_two : op_credit_one;
 
     always @(posedge clk) begin
         if (rst) begin
@@ -136,8 +131,10 @@ module vagu_sequencer (
         for (i = 0; i < 8; i = i + 1) begin
             if (rst) begin
                 op_credit[i] <= OP_CREDITS;
+            end else if (accept) begin
+                op_credit[i] <= op_credit[i] + {3'd0, seq_credit_q[i]} - 4'd1;
             end else begin
-                op_credit[i] <= op_credit[i] - {3'd0, accept} + {3'd0, seq_credit_q[i]};
+                op_credit[i] <= op_credit[i] + {3'd0, seq_credit_q[i]};
             end
         end
     end
@@ -213,8 +210,10 @@ module vagu_sequencer (
         end
     end
 
+    // The pending operation is free whenever op_ready is high, so it is written in every such
+    // cycle and op_valid never reaches these enables.
     always @(posedge clk) begin
-        if (accept) begin
+        if (op_ready_q) begin
             pending_length <= op_data[108:96];
             pending_tag <= op_data[120:115];
             pending_store <= op_data[112];
@@ -250,6 +249,8 @@ module vagu_sequencer (
     assign group_data = group_data_q;
 
     // COMPLETION FIFO
+    // The tail entry is free whenever op_ready is high, so its tag is written and its record flag
+    // cleared in every such cycle, and op_valid never reaches these enables.
     reg  [5:0]   done_tag [0:DONE_DEPTH-1];
     reg  [14:0]  done_record [0:DONE_DEPTH-1];
     reg  [DONE_DEPTH-1:0] done_recorded;
@@ -265,10 +266,13 @@ module vagu_sequencer (
     reg          done_valid_q;
     reg  [23:0]  done_data_q;
 
-    wire         done_out_free;
+    wire         complete_ready;
     wire         complete;
-    wire [DONE_BITS:0]   done_count_next;
-    wire         done_room_next;
+    wire [DONE_BITS:0]   done_count_up;
+    wire [DONE_BITS:0]   done_count_down;
+    wire         room_complete;
+    wire         room_accept;
+    wire         room_idle;
 
     always @* begin
         ends_complete = 1'b1;
@@ -277,15 +281,19 @@ module vagu_sequencer (
         end
     end
 
-    assign done_out_free = !done_valid_q | op_done_ready;
-    assign complete = (done_count != 0) & done_recorded[done_head] & ends_complete & done_out_free;
-    assign done_count_next = done_count + {{DONE_BITS{1'b0}}, accept} - {{DONE_BITS{1'b0}}, complete};
-    assign done_room_next = (done_count < DONE_DEPTH - 1) |
-                            ((done_count == DONE_DEPTH - 1) & !(accept & !complete)) |
-                            ((done_count == DONE_DEPTH) & complete);
+    // op_done_ready arrives late in the cycle. Everything that depends on a completion is
+    // finished for both cases from registers, and the port only selects at the end.
+    assign complete_ready = (done_count != 0) & done_recorded[done_head] & ends_complete;
+    assign complete = complete_ready & (!done_valid_q | op_done_ready);
+
+    assign done_count_up = done_count + 1'b1;
+    assign done_count_down = done_count - 1'b1;
+    assign room_complete = done_count <= DONE_DEPTH;
+    assign room_accept = done_count < DONE_DEPTH - 1;
+    assign room_idle = done_count < DONE_DEPTH;
 
     always @(posedge clk) begin
-        if (accept) begin
+        if (op_ready_q) begin
             done_tag[done_tail] <= op_data[120:115];
         end
         if (record_valid) begin
@@ -301,8 +309,10 @@ module vagu_sequencer (
             record_pointer <= {DONE_BITS{1'b0}};
             done_count <= {(DONE_BITS+1){1'b0}};
         end else begin
-            if (accept) begin
+            if (op_ready_q) begin
                 done_recorded[done_tail] <= 1'b0;
+            end
+            if (accept) begin
                 done_tail <= done_tail + 1'b1;
             end
             if (record_valid) begin
@@ -312,7 +322,11 @@ module vagu_sequencer (
             if (complete) begin
                 done_head <= done_head + 1'b1;
             end
-            done_count <= done_count_next;
+            if (accept) begin
+                done_count <= complete ? done_count : done_count_up;
+            end else begin
+                done_count <= complete ? done_count_down : done_count;
+            end
         end
     end
 
@@ -321,8 +335,10 @@ module vagu_sequencer (
         for (i = 0; i < 8; i = i + 1) begin
             if (rst) begin
                 end_count[i] <= {(DONE_BITS+1){1'b0}};
+            end else if (complete) begin
+                end_count[i] <= end_count[i] + {{DONE_BITS{1'b0}}, bank_end_q[i]} - 1'b1;
             end else begin
-                end_count[i] <= end_count[i] + {{DONE_BITS{1'b0}}, bank_end_q[i]} - {{DONE_BITS{1'b0}}, complete};
+                end_count[i] <= end_count[i] + {{DONE_BITS{1'b0}}, bank_end_q[i]};
             end
         end
     end
@@ -336,18 +352,27 @@ module vagu_sequencer (
     end
 
     // COMPLETION OUTPUT
+    wire         done_clock;
+
     always @(posedge clk) begin
         if (rst) begin
             done_valid_q <= 1'b0;
-        end else if (done_out_free) begin
-            done_valid_q <= complete;
+        end else if (op_done_ready) begin
+            done_valid_q <= complete_ready;
+        end else begin
+            done_valid_q <= done_valid_q | complete_ready;
         end
     end
 
-    always @(posedge clk) begin
-        if (complete) begin
-            done_data_q <= {3'd0, done_record[done_head][14:3], done_record[done_head][2:1], done_record[done_head][0], done_tag[done_head]};
-        end
+    vagu_clock_gate u_done_gate (
+        .clk         (clk),
+        .enable      (complete),
+        .test_enable (scan_en),
+        .gclk        (done_clock)
+    );
+
+    always @(posedge done_clock) begin
+        done_data_q <= {3'd0, done_record[done_head][14:3], done_record[done_head][2:1], done_record[done_head][0], done_tag[done_head]};
     end
 
     assign op_done_valid = done_valid_q;
@@ -377,12 +402,23 @@ module vagu_sequencer (
 
     // OPERATION READY
     // Hold closes the port one cycle ahead of a reset or a memory BIST decision, so that nothing is
-    // taken in the cycle the reset arrives.
+    // taken in the cycle the reset arrives. The four cases of acceptance and completion are
+    // finished apart, so that op_valid and op_done_ready only select.
+    wire         ready_common;
+    wire         ready_accept;
+    wire         ready_idle;
+
+    assign ready_common = !fault_stop_next & !hold;
+    assign ready_accept = ready_common & op_credit_two & generate_free;
+    assign ready_idle = ready_common & op_credit_one & !(pending_valid & !generate_free);
+
     always @(posedge clk) begin
         if (rst) begin
             op_ready_q <= 1'b0;
+        end else if (accept) begin
+            op_ready_q <= ready_accept & (complete ? room_complete : room_accept);
         end else begin
-            op_ready_q <= op_credit_ok_next & !pending_valid_next & done_room_next & !fault_stop_next & !hold;
+            op_ready_q <= ready_idle & (complete ? room_complete : room_idle);
         end
     end
 
@@ -403,7 +439,7 @@ module vagu_sequencer (
         end else begin
             stat_op_done_q <= done_valid_q & op_done_ready;
             stat_fault_q <= done_valid_q & op_done_ready & done_data_q[6];
-            idle_q <= (done_count_next == 0) & !(done_valid_q & !op_done_ready) & !complete;
+            idle_q <= (done_count == 0) & !accept & (!done_valid_q | op_done_ready);
             empty_q <= (done_count == 0) & !done_valid_q & op_credit_full & group_credit_full & !broadcast_valid & (spine_valid == 4'd0);
         end
     end
