@@ -170,10 +170,6 @@ module vagu_axi_regs (
     reg [7:0]  merge_events;
     reg [3:0]  tlb_miss_count;
     reg [3:0]  merge_count;
-    reg [31:0] ops_counter;
-    reg [31:0] faults_counter;
-    reg [31:0] tlb_misses_counter;
-    reg [31:0] merges_counter;
 
     always @(posedge clk) begin
         if (!rst_n) begin
@@ -209,39 +205,59 @@ module vagu_axi_regs (
         end
     end
 
-    // The upper 28 bits take the carry out of the low nibble through a flat AND of the bits below,
-    // which keeps the counter shallow however synthesis maps an adder.
-    function [31:0] counter_add;
-        input [31:0] value;
-        input [3:0]  increment;
-        reg   [4:0]  low_sum;
-        reg   [27:0] lower_bits;
-        reg          carry;
-        integer      bit_index;
-        begin
-            low_sum           = {1'b0, value[3:0]} + {1'b0, increment};
-            counter_add[3:0]  = low_sum[3:0];
-            for (bit_index = 4; bit_index < 32; bit_index = bit_index + 1) begin
-                lower_bits             = {28{1'b1}} >> (32 - bit_index);
-                carry                  = low_sum[4] & (&(value[31:4] | ~lower_bits));
-                counter_add[bit_index] = value[bit_index] ^ carry;
-            end
-        end
-    endfunction
+    // Each counter adds at most eight to its low nibble, so the nibble carries at most every other
+    // cycle. The upper 28 bits step by one on that carry. Whether each group of four upper bits is
+    // all ones is registered in the cycle after they change, which is in time for the next carry
+    // and keeps the upper bits off a 28-bit carry chain.
+    wire [3:0]  counter_increment [0:3];
+    wire [31:0] counter_value [0:3];
 
-    always @(posedge clk) begin
-        if (!rst_n) begin
-            ops_counter        <= 32'd0;
-            faults_counter     <= 32'd0;
-            tlb_misses_counter <= 32'd0;
-            merges_counter     <= 32'd0;
-        end else begin
-            ops_counter        <= counter_add(ops_counter, {3'd0, op_done_event});
-            faults_counter     <= counter_add(faults_counter, {3'd0, fault_event});
-            tlb_misses_counter <= counter_add(tlb_misses_counter, tlb_miss_count);
-            merges_counter     <= counter_add(merges_counter, merge_count);
+    assign counter_increment[0] = {3'd0, op_done_event};
+    assign counter_increment[1] = {3'd0, fault_event};
+    assign counter_increment[2] = tlb_miss_count;
+    assign counter_increment[3] = merge_count;
+
+    genvar counter_index;
+    generate
+        for (counter_index = 0; counter_index < 4; counter_index = counter_index + 1) begin : g_counter
+            reg  [3:0]  low;
+            reg  [27:0] high;
+            reg  [6:0]  high_ones;         // group g: high[4g+3:4g] all ones
+            reg  [27:0] high_toggle;
+            wire [4:0]  low_sum;
+            integer     bit_index;
+            integer     group_index;
+
+            assign low_sum = {1'b0, low} + {1'b0, counter_increment[counter_index]};
+
+            always @(*) begin
+                for (bit_index = 0; bit_index < 28; bit_index = bit_index + 1) begin
+                    high_toggle[bit_index] = low_sum[4] &
+                        ((high_ones | ~((7'd1 << (bit_index / 4)) - 7'd1)) == 7'h7f) &
+                        ((high | ~(((28'd1 << bit_index) - 28'd1) & ~((28'd1 << (bit_index & ~3)) - 28'd1))) == 28'hfffffff);
+                end
+            end
+
+            always @(posedge clk) begin
+                if (!rst_n) begin
+                    low  <= 4'd0;
+                    high <= 28'd0;
+                end else begin
+                    low  <= low_sum[3:0];
+                    high <= high ^ high_toggle;
+                end
+            end
+
+            // No reset is needed here, because the low nibble cannot carry in the first cycle
+            // after a reset, by which time the groups of the cleared upper bits are seen.
+            always @(posedge clk) begin
+                for (group_index = 0; group_index < 7; group_index = group_index + 1)
+                    high_ones[group_index] <= high[4*group_index+:4] == 4'hf;
+            end
+
+            assign counter_value[counter_index] = {high, low};
         end
-    end
+    endgenerate
 
     // READ CHANNEL
     // The core clock counters and levels are read straight into aclk registers, because aclk is
@@ -288,10 +304,10 @@ module vagu_axi_regs (
             OFFSET_CTRL:       read_value = {30'd0, cfg_hash_mode, cfg_merge_enable};
             OFFSET_FLUSH:      read_value = 32'd0;
             OFFSET_STATUS:     read_value = {29'd0, stat_fault_stop, stat_bist_own, stat_idle};
-            OFFSET_OPS:        read_value = ops_counter;
-            OFFSET_FAULTS:     read_value = faults_counter;
-            OFFSET_TLB_MISSES: read_value = tlb_misses_counter;
-            OFFSET_MERGES:     read_value = merges_counter;
+            OFFSET_OPS:        read_value = counter_value[0];
+            OFFSET_FAULTS:     read_value = counter_value[1];
+            OFFSET_TLB_MISSES: read_value = counter_value[2];
+            OFFSET_MERGES:     read_value = counter_value[3];
             default:           read_error = 1'b1;
         endcase
     end

@@ -30,24 +30,26 @@ module vagu_crossbar (
     integer m;
 
     // GROUP REGISTER
+    // The group holds its pending slots and each slot's bank as a one-hot, so the bank flags are
+    // formed from registers in the cycle that uses them and the coalescer's compare ends at the
+    // pending bits alone.
     reg          group_valid;
     reg  [7:0]   pending;
-    reg  [7:0]   marker;
-    reg  [7:0]   bank_present;
-    reg  [7:0]   bank_multiple;
+    reg  [7:0]   marker_armed;             // last group, bank not yet shown to carry a request
     reg  [5:0]   group_tag;
     reg          group_store;
     reg  [1:0]   group_size;
     reg  [8:0]   group_number;
     reg          group_last;
     wire [37:0]  slot_line [0:7];
-    wire [2:0]   slot_bank [0:7];
+    wire [7:0]   slot_bank [0:7];
     wire [7:0]   slot_map [0:7];
 
     genvar s;
     generate
         for (s = 0; s < 8; s = s + 1) begin : g_slot
-            reg  [48:0] slot;
+            reg  [53:0] slot;
+            wire [7:0]  bank_decoded;
             wire        slot_clock;
 
             vagu_clock_gate u_slot_gate (
@@ -57,15 +59,42 @@ module vagu_crossbar (
                 .gclk        (slot_clock)
             );
 
+            assign bank_decoded = 8'd1 << merge_bank[3*s+2:3*s];
+
             always @(posedge slot_clock) begin
-                slot <= {merge_map[8*s+7:8*s], merge_bank[3*s+2:3*s], merge_line[38*s+37:38*s]};
+                slot <= {merge_map[8*s+7:8*s], bank_decoded, merge_line[38*s+37:38*s]};
             end
 
             assign slot_line[s] = slot[37:0];
-            assign slot_bank[s] = slot[40:38];
-            assign slot_map[s] = slot[48:41];
+            assign slot_bank[s] = slot[45:38];
+            assign slot_map[s] = slot[53:46];
         end
     endgenerate
+
+    // Pairs of slots in one bank, slot k below slot j at bit j*(j-1)/2+k.
+    reg  [27:0]  bank_pair;
+    wire [27:0]  bank_pair_next;
+    wire         pair_clock;
+
+    generate
+        for (s = 1; s < 8; s = s + 1) begin : g_pair
+            genvar lower;
+            for (lower = 0; lower < s; lower = lower + 1) begin : g_lower
+                assign bank_pair_next[s*(s-1)/2+lower] = merge_bank[3*s+2:3*s] == merge_bank[3*lower+2:3*lower];
+            end
+        end
+    endgenerate
+
+    vagu_clock_gate u_pair_gate (
+        .clk         (clk),
+        .enable      (merge_valid),
+        .test_enable (scan_en),
+        .gclk        (pair_clock)
+    );
+
+    always @(posedge pair_clock) begin
+        bank_pair <= bank_pair_next;
+    end
 
     always @(posedge clk) begin
         if (merge_valid) begin
@@ -103,23 +132,31 @@ module vagu_crossbar (
     reg  [7:0]   send;
     reg  [7:0]   sent_slot;
     reg  [7:0]   pending_next;
-    reg  [7:0]   present_next;
-    reg  [7:0]   multiple_next;
-    reg  [7:0]   load_present;
-    reg  [7:0]   load_multiple;
-    reg  [7:0]   load_hit [0:7];
-    reg  [7:0]   next_hit [0:7];
-    reg  [7:0]   seen;
-    reg          group_done;
+    reg  [7:0]   bank_present;
+    reg  [7:0]   bank_multiple;
+    reg  [7:0]   marker;
+
+    // A slot leads its bank when no lower pending slot shares the bank, which the slot pairs tell
+    // without a priority chain per bank.
+    reg  [7:0]   slot_leads;
 
     always @* begin
-        for (b = 0; b < 8; b = b + 1) begin
-            seen[b] = 1'b0;
-            for (k = 0; k < 8; k = k + 1) begin
-                candidate[b][k] = pending[k] & (slot_bank[k] == b[2:0]);
-                select[b][k] = candidate[b][k] & !seen[b];
-                seen[b] = seen[b] | candidate[b][k];
+        for (k = 0; k < 8; k = k + 1) begin
+            slot_leads[k] = pending[k];
+            for (m = 0; m < k; m = m + 1) begin
+                if (pending[m] & bank_pair[k*(k-1)/2+m]) begin
+                    slot_leads[k] = 1'b0;
+                end
             end
+        end
+        for (b = 0; b < 8; b = b + 1) begin
+            for (k = 0; k < 8; k = k + 1) begin
+                candidate[b][k] = pending[k] & slot_bank[k][b];
+                select[b][k] = slot_leads[k] & slot_bank[k][b];
+            end
+            bank_present[b] = candidate[b] != 8'd0;
+            bank_multiple[b] = at_least_two(candidate[b]);
+            marker[b] = marker_armed[b] & !bank_present[b];
             send[b] = group_valid & credit_ok[b] & (bank_present[b] | marker[b]);
         end
         for (k = 0; k < 8; k = k + 1) begin
@@ -129,48 +166,42 @@ module vagu_crossbar (
             end
         end
         pending_next = pending & ~sent_slot;
+    end
 
-        // Bank present and bank multiple are formed as flat sums of pairs rather than a chain
-        // over the slots, because the load terms end the coalescer's compare cycle.
-        for (b = 0; b < 8; b = b + 1) begin
-            for (k = 0; k < 8; k = k + 1) begin
-                next_hit[b][k] = pending_next[k] & (slot_bank[k] == b[2:0]);
-                load_hit[b][k] = merge_request[k] & (merge_bank[3*k+:3] == b[2:0]);
-            end
-            present_next[b] = next_hit[b] != 8'd0;
-            load_present[b] = load_hit[b] != 8'd0;
-            multiple_next[b] = at_least_two(next_hit[b]);
-            load_multiple[b] = at_least_two(load_hit[b]);
-        end
-        group_done = 1'b1;
-        for (b = 0; b < 8; b = b + 1) begin
-            if ((bank_present[b] | marker[b]) & !(credit_ok[b] & !bank_multiple[b])) begin
-                group_done = 1'b0;
+    // GROUP DONE
+    // Every bank in use sends its last slot or marker this cycle. Written from the slot pairs and
+    // each slot's credit so that merge_ready, which ends the coalescer's cycle, stays shallow.
+    reg  [7:0]   slot_blocked;
+    reg          bank_conflict;
+    reg          group_done;
+
+    always @* begin
+        bank_conflict = 1'b0;
+        for (k = 1; k < 8; k = k + 1) begin
+            for (m = 0; m < k; m = m + 1) begin
+                bank_conflict = bank_conflict | (pending[k] & pending[m] & bank_pair[k*(k-1)/2+m]);
             end
         end
+        for (k = 0; k < 8; k = k + 1) begin
+            slot_blocked[k] = (slot_bank[k] & ~credit_ok) != 8'd0;
+        end
+        group_done = !bank_conflict & ((pending & slot_blocked) == 8'd0) & ((marker_armed & ~credit_ok) == 8'd0);
     end
 
     assign merge_ready = !group_valid | group_done;
 
+    // A new group is taken only when the previous one is done or none is held, and then the
+    // pending slots and armed markers of the old one are all zero. The load is therefore an OR
+    // into the next state, and the late merge_valid gates the new bits alone.
     always @(posedge clk) begin
         if (rst) begin
             group_valid <= 1'b0;
             pending <= 8'd0;
-            marker <= 8'd0;
-            bank_present <= 8'd0;
-            bank_multiple <= 8'd0;
-        end else if (merge_valid) begin
-            group_valid <= 1'b1;
-            pending <= merge_request;
-            marker <= merge_last ? ~load_present : 8'd0;
-            bank_present <= load_present;
-            bank_multiple <= load_multiple;
-        end else if (group_valid) begin
-            group_valid <= !group_done;
-            pending <= pending_next;
-            marker <= marker & ~credit_ok;
-            bank_present <= present_next;
-            bank_multiple <= multiple_next;
+            marker_armed <= 8'd0;
+        end else begin
+            group_valid <= merge_valid | (group_valid & !group_done);
+            pending <= pending_next | (merge_request & {8{merge_valid}});
+            marker_armed <= (marker & ~credit_ok) | {8{merge_valid & merge_last}};
         end
     end
 

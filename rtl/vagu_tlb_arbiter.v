@@ -70,57 +70,82 @@ module vagu_tlb_arbiter (
     assign sync_outstanding = syncs_sent != syncs_acknowledged;
 
     // ROUND ROBIN
-    reg  [2:0]   next_lane;
-    reg  [2:0]   pick;
-    reg          pick_valid;
-    reg  [2:0]   candidate;
+    // The lanes after the last one served are held as a mask, and the pick is a one-hot: the
+    // lowest eligible lane above the last, else the lowest eligible lane.
+    reg  [7:1]   priority_mask;
     wire [7:0]   eligible;
+    wire [7:0]   eligible_above;
+    wire [7:0]   first_above;
+    wire [7:0]   first_any;
+    wire [7:0]   pick;
+    wire         pick_valid;
+    wire [2:0]   pick_lane;
+    wire         pick_generation;
+    reg  [35:0]  pick_vpn;
+
+    // Lowest set bit of a lane vector.
+    function [7:0] lowest;
+        input [7:0] lanes;
+        reg   [7:0] below;
+        integer     bit_index;
+        begin
+            below[0] = 1'b0;
+            for (bit_index = 1; bit_index < 8; bit_index = bit_index + 1)
+                below[bit_index] = (lanes & ((8'd1 << bit_index) - 8'd1)) != 8'd0;
+            lowest = lanes & ~below;
+        end
+    endfunction
 
     assign eligible = request_valid & ~request_sent;
+    assign eligible_above = eligible & {priority_mask, 1'b0};
+    assign first_above = lowest(eligible_above);
+    assign first_any = lowest(eligible);
+    assign pick = (eligible_above != 8'd0) ? first_above : first_any;
+    assign pick_valid = eligible != 8'd0;
+    assign pick_lane[0] = pick[1] | pick[3] | pick[5] | pick[7];
+    assign pick_lane[1] = pick[2] | pick[3] | pick[6] | pick[7];
+    assign pick_lane[2] = pick[4] | pick[5] | pick[6] | pick[7];
+    assign pick_generation = (generation & pick) != 8'd0;
 
     always @* begin
-        pick = 3'd0;
-        pick_valid = 1'b0;
-        candidate = 3'd0;
-        for (i = 7; i >= 0; i = i - 1) begin
-            candidate = next_lane + i[2:0];
-            if (eligible[candidate]) begin
-                pick = candidate;
-                pick_valid = 1'b1;
-            end
+        pick_vpn = 36'd0;
+        for (i = 0; i < 8; i = i + 1) begin
+            pick_vpn = pick_vpn | (request_vpn[i] & {36{pick[i]}});
         end
     end
 
     // REQUEST REGISTER
+    // What goes out next is settled without tlb_req_ready, which arrives late and only allows the
+    // load.
     reg          out_valid;
     reg  [35:0]  out_vpn;
     reg  [3:0]   out_tag;
     reg          out_sync;
     wire         out_free;
+    wire         sync_wanted;
+    wire         lane_wanted;
     wire         send_sync;
     wire         send_lane;
 
     assign out_free = !out_valid | tlb_req_ready;
-    assign send_sync = out_free & barrier & !sync_sent;
-    assign send_lane = out_free & !barrier & !flush & pick_valid;
+    assign sync_wanted = barrier & !sync_sent;
+    assign lane_wanted = !barrier & !flush & pick_valid;
+    assign send_sync = out_free & sync_wanted;
+    assign send_lane = out_free & lane_wanted;
 
     always @(posedge clk) begin
         if (rst) begin
             out_valid <= 1'b0;
         end else if (out_free) begin
-            out_valid <= send_sync | send_lane;
+            out_valid <= sync_wanted | lane_wanted;
         end
     end
 
     always @(posedge clk) begin
-        if (send_sync) begin
-            out_vpn <= 36'd0;
-            out_tag <= 4'd0;
-            out_sync <= 1'b1;
-        end else if (send_lane) begin
-            out_vpn <= request_vpn[pick];
-            out_tag <= {generation[pick], pick};
-            out_sync <= 1'b0;
+        if (out_free & (sync_wanted | lane_wanted)) begin
+            out_vpn <= pick_vpn & {36{!sync_wanted}};
+            out_tag <= {pick_generation, pick_lane} & {4{!sync_wanted}};
+            out_sync <= sync_wanted;
         end
     end
 
@@ -174,7 +199,7 @@ module vagu_tlb_arbiter (
             sync_sent <= 1'b0;
             syncs_sent <= 2'd0;
             syncs_acknowledged <= 2'd0;
-            next_lane <= 3'd0;
+            priority_mask <= 7'd0;
         end else begin
             for (i = 0; i < 8; i = i + 1) begin
                 if (lane_req_valid[i]) begin
@@ -185,7 +210,7 @@ module vagu_tlb_arbiter (
                     request_sent[i] <= 1'b0;
                 end else if (flush) begin
                     request_sent[i] <= 1'b0;
-                end else if (send_lane & (pick == i[2:0])) begin
+                end else if (send_lane & pick[i]) begin
                     request_sent[i] <= 1'b1;
                 end
             end
@@ -193,7 +218,9 @@ module vagu_tlb_arbiter (
                 generation <= ~generation;
             end
             if (send_lane) begin
-                next_lane <= pick + 3'd1;
+                for (i = 1; i < 8; i = i + 1) begin
+                    priority_mask[i] <= (pick & ((8'd1 << i) - 8'd1)) != 8'd0;
+                end
             end
             if (send_sync) begin
                 syncs_sent <= syncs_sent + 2'd1;

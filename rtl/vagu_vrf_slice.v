@@ -59,11 +59,15 @@ module vagu_vrf_slice (
     reg  [6:0]   credit_count;
     reg          credit_ok;
     reg          credit_q;
-    wire [6:0]   credit_next;
+    wire [6:0]   credit_hold;
+    wire [6:0]   credit_spent;
 
     assign forward = (count != 2'd0) & credit_ok;
     assign count_next = count + {1'b0, push} - {1'b0, forward};
-    assign credit_next = credit_count - {6'd0, forward} + {6'd0, credit_q};
+
+    // Both outcomes of a forward are counted ahead, and forward only selects.
+    assign credit_hold = credit_count + {6'd0, credit_q};
+    assign credit_spent = credit_hold - 7'd1;
 
     always @(posedge clk) begin
         if (rst) begin
@@ -83,8 +87,13 @@ module vagu_vrf_slice (
                 read_pointer <= !read_pointer;
             end
             count <= count_next;
-            credit_count <= credit_next;
-            credit_ok <= credit_next != 7'd0;
+            if (forward) begin
+                credit_count <= credit_spent;
+                credit_ok <= credit_spent != 7'd0;
+            end else begin
+                credit_count <= credit_hold;
+                credit_ok <= credit_hold != 7'd0;
+            end
             credit_q <= lane_credit;
         end
     end
