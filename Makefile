@@ -70,7 +70,9 @@ LANE_LEFS := $(KIT)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(KIT)/lef/
 	$(KIT)/lef/fakeregfile_64x64.lef $(KIT)/lef/fakeregfile_128x64.lef
 LANE_GDS := $(foreach vt,R L SL,$(KIT)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
-$(LANE)/final/final.gds: $(LANE)/final/final.odb flow/vagu_lane/gds.py
+$(LANE)/gds/inputs.sha256: $(LANE)/final/final.odb flow/vagu_lane/gds.py
+
+$(LANE)/final/final.gds: $(LANE)/gds/inputs.sha256
 	klayout -zz -rd design=vagu_lane -rd def_file=$(LANE)/final/final.def -rd tech_file=$(KIT)/KLayout/asap7.lyt \
 		-rd lef_files="$(LANE_LEFS)" -rd gds_files="$(LANE_GDS)" -rd allow_empty="fakeregfile_.*" \
 		-rd out_file=$@ -r flow/vagu_lane/gds.py > $(LANE)/final/gds.log 2>&1 || { tail -n 20 $(LANE)/final/gds.log; exit 1; }
@@ -134,3 +136,10 @@ clean:
 	rm -rf $(LANE) $(TOP)
 
 include checks.mk
+include ci.mk
+
+# QUEUE MODEL CHECK
+# Both Murphi models of the bank queue; outside CI, a few minutes on 4 threads.
+.PHONY: model
+model:
+	$(MAKE) -C model/murphi all
