@@ -46,6 +46,24 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped and chains stitched by location after placement"
 
+# UNREAD INPUTS
+# The lane ports carry the whole operation word and the whole index, as the top drives every lane alike.
+
+[[allow]]
+what = "unread_input"
+names = ["seq_data[112]", "seq_data[115]", "seq_data[116]", "seq_data[117]", "seq_data[118]", "seq_data[119]", "seq_data[120]"]
+reason = "the store bit and the tag of the operation word, which the queue takes from the crossbar's request instead"
+
+[[allow]]
+what = "unread_input"
+names = ["vrf_data[48]", "vrf_data[49]", "vrf_data[50]", "vrf_data[51]", "vrf_data[52]", "vrf_data[53]", "vrf_data[54]", "vrf_data[55]", "vrf_data[56]", "vrf_data[57]", "vrf_data[58]", "vrf_data[59]", "vrf_data[60]", "vrf_data[61]", "vrf_data[62]", "vrf_data[63]"]
+reason = "index bits 63 to 48, which the 48-bit address ignores"
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the lane has no reset synchronizer for test_mode to bypass, and the port stays as part of the fixed lane interface"
+
 # PORT BUDGETS
 # Every lane port is one flop-to-flop cycle with a top register. Scan ports get half the shift period.
 

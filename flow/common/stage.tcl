@@ -1,17 +1,29 @@
 set platform $::env(FLOW_HOME)/platforms/asap7
 
-proc read_libraries {} {
+# With a list of corners each gets its own libraries (slow SS, typical TT, fast FF); without one the slow
+# corner stands alone. The register files have a typical view only, which every corner takes.
+proc read_libraries {{corners {}}} {
     global platform
-    foreach vt {RVT LVT SLVT} {
-        set lib $platform/lib/NLDM
-        read_liberty $lib/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
-        read_liberty $lib/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz
-        read_liberty $lib/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz
-        read_liberty $lib/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz
-        read_liberty $lib/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz
+    set lib $platform/lib/NLDM
+    if {[llength $corners]} {
+        define_corners {*}$corners
     }
-    foreach macro {fakeregfile_64x64 fakeregfile_128x64} {
-        read_liberty $platform/lib/NLDM/$macro.lib
+    foreach corner [expr {[llength $corners] ? $corners : "slow"}] {
+        set process [dict get {slow SS typical TT fast FF} $corner]
+        set options {}
+        if {[llength $corners]} {
+            set options [list -corner $corner]
+        }
+        foreach vt {RVT LVT SLVT} {
+            read_liberty {*}$options $lib/asap7sc7p5t_SEQ_${vt}_${process}_nldm_220123.lib
+            read_liberty {*}$options $lib/asap7sc7p5t_INVBUF_${vt}_${process}_nldm_220122.lib.gz
+            read_liberty {*}$options $lib/asap7sc7p5t_SIMPLE_${vt}_${process}_nldm_211120.lib.gz
+            read_liberty {*}$options $lib/asap7sc7p5t_AO_${vt}_${process}_nldm_211120.lib.gz
+            read_liberty {*}$options $lib/asap7sc7p5t_OA_${vt}_${process}_nldm_211120.lib.gz
+        }
+        foreach macro {fakeregfile_64x64 fakeregfile_128x64} {
+            read_liberty {*}$options $lib/$macro.lib
+        }
     }
 }
 
@@ -27,13 +39,17 @@ proc read_physical {} {
 }
 
 # Timing view of a stage: constraints, wire values and the tool's own settings, if the make include gives any.
-# A constraint that names nothing is an error here, since it would leave its paths untimed.
-proc read_timing {} {
+# A constraint that names nothing is an error here, since it would leave its paths untimed. Behind a clock
+# tree (::clock_tree_built set before the constraints are read) the clocks are propagated.
+proc read_timing {{mode func}} {
     global design platform
-    with_output_to_variable messages { read_sdc constraints/$design/func.sdc }
+    with_output_to_variable messages { read_sdc constraints/$design/$mode.sdc }
     puts -nonewline $messages
     if {[regexp {not found|does nothing} $messages]} {
-        fail "a constraint in constraints/$design/func.sdc matches nothing"
+        fail "a constraint in constraints/$design/$mode.sdc matches nothing"
+    }
+    if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+        set_propagated_clock [all_clocks]
     }
     source $platform/setRC.tcl
     set_dont_use $::dont_use
@@ -42,11 +58,11 @@ proc read_timing {} {
     }
 }
 
-proc open_stage {stage} {
+proc open_stage {stage {corners {}} {mode func}} {
     global design
-    read_libraries
+    read_libraries $corners
     read_db build/$design/$stage/$stage.odb
-    read_timing
+    read_timing $mode
 }
 
 proc save_stage {stage} {
@@ -121,4 +137,31 @@ proc check_supplies {{cells placed}} {
             fail "supply net $net does not reach every pin"
         }
     }
+}
+
+# REPORTS
+# Worst and total slack, setup and hold, at each corner of the session.
+proc report_corners {file} {
+    set out [open $file w]
+    foreach scene [sta::scenes] {
+        foreach {side check} {max setup min hold} {
+            set worst [sta::time_sta_ui [sta::worst_slack_scene $scene $side]]
+            set total [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene $side]]
+            puts $out [format "%-8s %-6s WNS %8.1f TNS %10.1f" [$scene name] $check $worst $total]
+        }
+    }
+    close $out
+}
+
+# Parasitics as sign-off extracts them: the platform's rules, with the via resistances of its setRC.tcl,
+# which the technology LEF lacks. Extraction drops the router's patches, so a stage saves its database first.
+proc extract_wires {spef} {
+    global platform
+    foreach {layer ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3} {
+        [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+    }
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    write_spef $spef
+    read_spef $spef
 }

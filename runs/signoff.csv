@@ -1,0 +1,13 @@
+name,figure,value
+vagu_lane,cell_area_um2,2607.06
+vagu_lane,core_area_um2,5855.58
+vagu_lane,die_area_um2,6536.29
+vagu_lane,excepted_endpoints,0
+vagu_lane,exceptions,8
+vagu_lane,hold_slack_ns,0.008758
+vagu_lane,period_ns,0.909
+vagu_lane,power_mw,27.1243
+vagu_lane,setup_slack_ns,0.121347
+vagu_lane,synth_cells,11274
+vagu_lane,timed_endpoints,37212
+vagu_lane,wire_length_um,86406.4
