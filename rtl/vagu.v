@@ -140,8 +140,8 @@ module vagu (
     wire         bist_start;
 
     // PORT HOLD
-    // The operation and index ports close one cycle ahead of the datapath reset, and while a memory
-    // BIST start waits for its decision.
+    // The operation, index and refill-response ports close one cycle ahead of the datapath reset, and
+    // while a memory BIST start waits for its decision.
     wire         port_hold;
 
     assign port_hold = !core_rst_n | bist_own | bist_request;
@@ -330,6 +330,7 @@ module vagu (
         .rst            (datapath_rst),
         .scan_en        (scan_en),
         .flush          (cfg_flush),
+        .hold           (port_hold),
         .lane_req_valid (lane_tlb_req_valid),
         .lane_req_vpn   (lane_tlb_req_vpn),
         .lane_rsp_valid (lane_tlb_rsp_valid),

@@ -4,6 +4,7 @@ module vagu_tlb_arbiter (
     input  wire          rst,
     input  wire          scan_en,
     input  wire          flush,
+    input  wire          hold,
 
     input  wire [7:0]    lane_req_valid,
     input  wire [287:0]  lane_req_vpn,     // lane l: [36l+35:36l]
@@ -166,7 +167,7 @@ module vagu_tlb_arbiter (
             ready_q <= 1'b0;
             response_valid <= 1'b0;
         end else begin
-            ready_q <= 1'b1;
+            ready_q <= !hold;
             response_valid <= tlb_rsp_valid & ready_q;
         end
     end
