@@ -3,6 +3,7 @@ SHELL := /bin/bash
 
 include tools/tools.mk
 include tools/checks.mk
+include tools/sim.mk
 include flow/vagu/top.mk
 
 LANE := build/vagu_lane

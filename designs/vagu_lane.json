@@ -32,7 +32,8 @@
       "+test=merges",
       "+test=race",
       "+test=counterexamples",
-      "+test=bist +lane=5"
+      "+test=bist +lane=5",
+      "+test=bist +lane=2 +stuck1=u_sram.u_macro +stuck1_word=63 +stuck2=u_store_low.u_macro +stuck2_word=1 +stuck3=u_store_high.u_macro +stuck3_word=77"
     ]
   },
   "spec": "doc/plan.rst",

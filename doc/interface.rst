@@ -289,39 +289,59 @@ Where requests meet
 Resets at the ports
 -------------------
 
-With ``test_mode`` low, each reset pin passes a synchronizer. The logic behind it enters reset at the 2nd
-rising edge of its clock after the pin falls, and the ports close from that edge. It stays in reset for four
-rising edges after the pin rises. The ``clk`` top logic leaves reset at the 4th edge and the lanes at the
-6th. With ``test_mode`` high the pins act directly.
+With ``test_mode`` low, ``rst_n`` and ``axi_rst_n`` each pass a synchronizer of two asynchronous stages and
+two plain ones, so its output changes after the 2nd rising edge of its clock when the pin falls and after
+the 4th when the pin rises. We number the rising edges of the pin's clock from the first one after the pin
+changes. A port transfers at the edge that samples its valid and ready both high, and logic resets at the
+edge at which it takes its reset values.
+
+After ``rst_n`` falls, the top logic on the synchronizer's output (statistics counters, BIST ownership,
+configuration copies) resets at edge 3, the top datapath one register later at edge 4, and the lanes,
+which register their reset once more, at edge 5. After ``rst_n`` rises the synchronized logic runs from
+edge 5 and the lanes from edge 7. The top datapath stays in reset through edge 8 and runs from edge 9, so
+that no operation or credit meets a lane still in reset.
+
+Every ready output closes one edge ahead of the logic behind it, so no port takes a transfer at an edge at
+or after which that logic resets. A valid output comes from a register of that logic, so its last offer
+is at the reset edge itself and carries what the logic held before it. Both kinds open again only after the
+logic behind them runs.
 
 .. csv-table::
-   :header: port, "from the 2nd edge after ``rst_n`` falls", after ``rst_n`` rises
-   :widths: 22, 30, 48
+   :header: port, "last transfer after ``rst_n`` falls", logic behind it resets, "first transfer after ``rst_n`` rises"
+   :widths: 20, 18, 30, 32
 
-   ``op_ready``, low, "rises after the 6th edge, when the lanes have left reset, and by the 8th"
-   ``vrf_ready``, low, "rises after the 6th edge, when the lanes have left reset, and by the 8th"
-   ``tlb_rsp_ready``, low, "high from the cycle after the 4th edge"
-   ``tlb_req_valid``, low, "first transfer is the sync request"
-   "``bank_valid``, ``op_done_valid``", low, "low until there is traffic"
-   AXI4-Lite, "working, CTRL kept, counters at 0", unchanged
-   TAP, unchanged, unchanged
+   ``op_ready``, edge 3, "edge 4, lanes edge 5", edge 10
+   ``vrf_ready``, edge 3, "edge 4 (VRF slice), edge 5 (index buffer)", edge 10
+   ``tlb_rsp_ready``, edge 3, edge 4 (refill arbiter), "edge 10, responses dropped under the barrier"
+   ``tlb_req_valid``, edge 4, edge 4 (refill arbiter), "edge 10, the sync request"
+   ``bank_valid``, edge 4, edge 4 (bank slice), with traffic
+   ``op_done_valid``, edge 4, edge 4 (sequencer), with traffic
+   AXI4-Lite, "working, CTRL kept", "counters at edge 3", unchanged
+   TAP, unchanged, , unchanged
 
 - ``rst_n`` alone empties every queue, buffer, FIFO and micro-TLB and clears the credit counters, the fault
   stop and the statistics counters. Operations in flight are lost without a completion, and the core resets
-  its side with it. A transfer that a port accepted before the 2nd rising edge after the pin falls counts,
-  and no port accepts one after it. The second-level TLB cancels this unit's unanswered requests.
-- ``axi_rst_n`` alone holds ``s_axi_awready``, ``s_axi_wready``, ``s_axi_arready``, ``s_axi_bvalid`` and
-  ``s_axi_rvalid`` low, and returns ID and CTRL to reset. A transaction in flight is lost, as the manager is
-  reset with it. The datapath runs on with the reset configuration, and it may see one extra micro-TLB flush.
-  The ready outputs rise within 8 ``aclk`` cycles of the release.
+  its side with it. A transfer taken up to the last edge above counts, and requests and completions offered
+  up to edge 4 belong to operations that the reset loses. The second-level TLB cancels this unit's
+  unanswered requests.
+- ``axi_rst_n`` alone returns ID and CTRL to reset and holds ``s_axi_awready``, ``s_axi_wready``,
+  ``s_axi_arready``, ``s_axi_bvalid`` and ``s_axi_rvalid`` low. Counted in ``aclk`` edges, these take their
+  last transfer at edge 2, the AXI4-Lite logic resets at edge 3, runs again from edge 5 after the pin
+  rises, and the ready outputs rise for a first transfer at edge 6. A transaction in flight is lost, as the
+  manager is reset with it. The datapath runs on with the reset configuration, and it may see one extra
+  micro-TLB flush.
 - ``trst_n`` alone sets the TAP to Test-Logic-Reset at once with IDCODE selected, and aborts a BIST run.
-  ``tdo`` carries no data outside the Shift states. The datapath is untouched unless BIST owned it, in which
-  case it leaves BIST from reset as below.
+  The controller moves on the first ``tck`` edge after the pin rises. ``tdo`` carries no data outside the
+  Shift states. The datapath is untouched unless BIST owned it, in which case it leaves BIST from reset as
+  below.
 - While BIST owns the macros the ``clk`` ports behave as during ``rst_n``, and when ownership ends they
   behave as after ``rst_n`` rises.
 
-An access offered in the first cycle after a pin rises is held by its valid until ready rises and is then
-accepted once, and a refill response offered then is taken when ``tlb_rsp_ready`` rises and dropped.
+An access offered from the first cycle after a pin rises is held by its valid until ready rises and is then
+taken once: an operation or an index at edge 10, an AXI4-Lite address or data at ``aclk`` edge 6, and a TAP
+step at the first ``tck`` edge. A refill response offered then is taken at edge 10 and dropped.
+
+With ``test_mode`` high the pins replace the synchronizers' outputs and the tester controls resets.
 
 Lane ports
 ----------

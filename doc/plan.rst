@@ -245,7 +245,7 @@ We settled the following rules while model-checking the queue:
    D2, "A request marked last merges only into the newest entry and allocates otherwise, so its entry leaves after every other entry of its operation (M2)."
    D3, "At the write the target is checked again. It must still be open, still hold the same address, not be chosen for issue in this cycle, and D2 must still hold, or the request allocates."
    D4, "A request that meets the entry being issued allocates if the entry was chosen in the request's compare or write cycle. If the entry is chosen a cycle later the merge lands first and the read returns the merged entry. Either way each element reaches the bank once (P3)."
-   D5, "The issue choice may take the entry being allocated in the same write cycle, which gives Q = 5. Its shadow slot is written closed."
+   D5, "The issue choice may take the entry being allocated in the same write cycle, which gives Q = 5. Its shadow slot is written closed. The choice sees the compare's match and not the re-check, which itself depends on the choice, so a request whose merge the re-check refuses is allocated in its write cycle but chosen one cycle later."
    D6, "Shadow hits are taken newest first. ``cfg_merge_enable`` is sampled at the compare. Entries allocated while it is low stay open, so two open entries of one key can exist, which is harmless because a merge goes to the newest."
    D7, "End markers never compare and are allocated closed."
    D8, "A merge returns one crossbar credit from the write stage, after the re-check, and an allocated entry returns one at its issue choice. At most one ``xbar_credit`` pulse leaves a cycle, and a counter holds the credits owed."
@@ -290,7 +290,7 @@ review:
    M1, "A request of line 0 allocates E0, a second allocates E1 through the bypass gap, and a third merges into E0, passing E1.", "D1, D6"
    M2/P2, "R(A) allocates E0, R(B) allocates E1, and a last R(A) merges into E0. E0 leaves with last before E1 and the operation completes early.", D2
    P1, "Three requests of one key in consecutive cycles with bank credits held. The second misses the first, which is being written, and allocates, and the third merges into the first.", D1
-   P3, "R1 and R2 of one key reach an empty queue in consecutive cycles. R1 is written and chosen for issue together, R2 matches it through the bypass, and its merge would write entry 0 as it is read. With the re-check R2 allocates entry 1, and the two entries leave five and six cycles after R1 enters.", "D3, D4"
+   P3, "R1 and R2 of one key reach an empty queue in consecutive cycles. R1 is written and chosen for issue together, R2 matches it through the bypass, and its merge would write entry 0 as it is read. With the re-check R2 allocates entry 1, and by D5 the two entries leave five and seven cycles after R1 enters.", "D3, D4, D5"
 
 TLB refill
 ----------
@@ -338,10 +338,12 @@ The plain stages make the assertion synchronous too, because the logic behind th
 ``test_mode`` selects the raw pin so that the tester controls resets. ``trst_n`` resets the TAP controller
 and instruction register directly and reaches ``clk`` through a third synchronizer.
 
-With ``test_mode`` low an assertion reaches the top logic at the second rising edge after the pin falls.
-The ports close from that edge, and a transfer taken before it is not lost. The lanes get their reset from
-one top register after the ``clk`` synchronizer and register it once more, so they follow two edges later.
-On release the top leaves reset on the 4th rising ``clk`` edge after the pin rises and the lanes on the 6th.
+With ``test_mode`` low the synchronizer's output falls after the 2nd rising edge once the pin falls and
+rises after the 4th once the pin rises. The top datapath takes its reset one register later, and the
+lanes get theirs from one top register and register it once more, so the lanes reset one edge after the
+top datapath. On release the top datapath is held three edges longer, so it runs two edges after the
+lanes. The operation and index ports close from the synchronizer's output, one edge ahead of the
+datapath. The interface specification, section Resets at the ports, gives every port's edges.
 
 A lane registers ``rst_n`` and ``bist_own`` once each, and its datapath reset is the OR of the two. Its
 BIST engine uses ``rst_n`` alone, and aborts when ownership falls while the March runs.
