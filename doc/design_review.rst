@@ -42,8 +42,8 @@ random) and of the lane testbench (elements, refill, queue, merges, race, bist).
    T11, "The group descriptor FIFO has no depth and no flow control.", medium, "16 entries with credits, on a loop of at most 10.", "``stream``, ``backtoback``"
    T12, "An end marker leaves its bank slice while an older request of the operation still waits at a held bank port, and the operation completes early.", medium, "A marker leaves only after every older entry has been accepted.", "``stream`` (bank ports held off and released mid-stream), ``conflicts`` (bank ports held)"
    T13, "``trst_n`` resets the start toggle, the ``clk`` side sees a change and starts BIST on its own.", low, "The start is a level register set at Update-DR. The ``clk`` side acts on a rising edge only, and ``trst_n`` can only clear it.", "``mbist`` (``trst_n`` during BIST, then a full run)"
-   T14, "A port accepts transfers for two edges after ``rst_n`` falls, before the logic behind it is in reset.", low, "The interface states that ports close at the second rising edge after the pin falls, and that a transfer taken before that edge is not lost.", "``resets`` (``rst_n`` alone in mid-traffic), ``flush``"
+   T14, "A port accepts transfers for two edges after ``rst_n`` falls, before the logic behind it is in reset.", low, "The interface states each port's last transfer and reopening edge; every ready output closes one edge ahead of the logic behind it. The bench found the refill-response ready one edge late, and the arbiter now takes the port hold.", "``resets`` (``rst_n`` alone in mid-traffic), ``flush``"
    M1, "Three requests of one line and tag with a gap between the first two: the second allocates behind the first, and the third merges into the first, passing the second.", high, "A request merges only into the newest open entry of its line and tag.", "queue model check, lane ``queue`` (random same-line sequences against the order check). The directed case is not yet in the lane testbench."
    M2/P2, "R(A) allocates E0, R(B) allocates E1, and a last R(A) merges into E0. E0 leaves with last before E1 and the operation completes early.", high, "A last request merges only into the newest entry and otherwise allocates.", "queue model check, ``conflicts`` (completion after every request). The directed lane case (R(A), R(B), three idle cycles, last R(A), three entries with last on the third) is not yet in the lane testbench."
    P1, "Three requests of one key in consecutive cycles with bank credits held: the second misses the first, which is still in the write stage, and allocates, and the third merges into the first.", high, "Write-stage bypass compared with the input register, ahead of the shadow entries (D1).", "queue model check, lane ``race`` and ``queue``. The directed case (N requests back to back give one entry and N-1 ``stat_merge`` pulses) is not yet in the lane testbench."
-   P3, "On an empty queue R1 and R2 of one key arrive in consecutive cycles. R1 is written and chosen for issue together, R2 matches it through the bypass, and R2's merge would write the entry in the cycle it is read.", high, "The re-check refuses the merge and R2 allocates entry 1. Two entries leave, five and six cycles after R1 enters, with no merge.", "queue model check, lane ``race`` (two requests of one key back to back on an empty queue, each element once)"
+   P3, "On an empty queue R1 and R2 of one key arrive in consecutive cycles. R1 is written and chosen for issue together, R2 matches it through the bypass, and R2's merge would write the entry in the cycle it is read.", high, "The re-check refuses the merge and R2 allocates entry 1. Two entries leave, five and seven cycles after R1 enters, with no merge.", "queue model check, lane ``counterexamples`` (two requests of one key back to back on an empty queue, each element once)"

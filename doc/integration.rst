@@ -28,10 +28,10 @@ Resets and power-up
   Test-Logic-Reset and cannot start memory BIST by itself.
 - ``rst_n`` and ``axi_rst_n`` may be asserted at any time and in any order, each alone. Both are
   synchronized inside. ``test_mode`` is 0 in functional use and 1 for scan.
-- The ports of a domain close at the 2nd rising edge of its clock after its reset pin falls, and a
-  transfer taken before that edge counts. After the pin rises they stay closed for up to 8 cycles. The
-  block accepts no transfer while the logic behind a port is in reset (the interface specification,
-  section Resets at the ports).
+- After ``rst_n`` falls, the ready outputs take their last transfer at the 3rd rising ``clk`` edge and
+  the valid outputs their last offer at the 4th. After it rises, the ports open at the 10th edge. The
+  block accepts no transfer while the logic behind a port is in reset. The interface specification
+  gives every port's edges (section Resets at the ports).
 
 Port timing
 -----------
