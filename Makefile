@@ -137,6 +137,7 @@ clean:
 	rm -rf $(LANE) $(TOP)
 
 include checks.mk
+include measure.mk
 include ci.mk
 
 # QUEUE MODEL CHECK
