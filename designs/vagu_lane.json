@@ -24,6 +24,7 @@
     "inc": [],
     "timescale": "1ns/1ps",
     "plusargs": [
+      "+test=workload",
       "+test=elements +lane=3",
       "+test=elements +lane=0 +seed=2",
       "+test=elements +lane=7 +seed=3",

@@ -149,15 +149,70 @@ from the clock tree on use the layout constraints, with ``scan_en`` free.
    * - DRC
      - 0 router violations, 0 deck violations (22,602 markers of rules that stock blocks break)
    * - power at the workload
-     - 27.1 mW, of it 22.6 mW in the register files
+     - 27.1 mW on the first element run, 27.9 mW on the gather stream (below)
    * - run time and memory, clock tree to views
      - 17 s, 17 s, 7 s, 10 s and 17 s; at most 1.0 GB
    * - sign-off run
      - 8 to 11 min, largest process 3.2 GB
 
+Power and IR drop at the gather stream
+--------------------------------------
+
+The power and IR figures above came from the testbench's first run, random operations of one lane with
+no request into its queue at all. The specification takes the drop at the heavier of two loads, scan
+shift and the indexed gather stream with every lane and queue busy. Our scan shift estimate gives 4.0 mW
+for the lane, so the stream is the heavier. We added the run ``test=workload`` at the head of the lane's
+runs and gave it to the power check, counted over its steady window alone (``stream_start_ns`` to
+``stream_end_ns``, 2,935 cycles).
+
+- 96 indexed operations of 256 elements back to back, 8-byte elements with random indices over eight
+  pages. The micro-TLB takes eight refills in the first operation and hits from then on.
+- Indices, element results and their coalescer credits, queue transfers and slice credits all run at one
+  a cycle. The queue requests are those that the coalescer and crossbar form from the same operations for
+  the lane's bank, with end markers, and the queue output is checked against them.
+- The slice holds its credits for the first 96 transfers, so the queue starts the window with a backlog
+  and takes 82 merges. An empty queue takes none, because it chooses each new entry for issue at once.
+- The run fails unless the window carries an element result, a queue transfer in and an entry out in
+  every cycle (after the slice's first credits), with every credit back at the end.
+
+Power rose by 0.7 mW, almost all of it in the logic. The register files count 22.7 mW against 22.6 mW
+before, because their Liberty energy is charged on every clock edge whatever the traffic. The mean drop
+over all cell pins rose by about 17%, but both peaks stayed where they were, at the index buffer and at the
+register files' clock buffer beside it, whose current does not depend on the traffic. The drop stays
+within the lane's 0.6% on both rails, so the grid was left as it is.
+
+We ran the whole sign-off three times on the unchanged final layout. The first run failed on ``record``
+alone, since the power had moved by 2.7% and the run printed three new figures. The second renewed
+``runs/signoff.csv`` with ``--record``, and the third, through ``make signoff-lane``, gave SIGNOFF PASS
+(``runs/vagu_lane_signoff.txt``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - first element run
+     - gather stream
+   * - power
+     - 27.1 mW (logic 4.5, register files 22.6)
+     - 27.9 mW (logic 5.1, register files 22.7)
+   * - IR drop VDD (limit 0.6%)
+     - 0.485%, 3.40 mV at the index buffer
+     - 0.486%, 3.40 mV at the index buffer
+   * - IR drop VSS (limit 0.6%)
+     - 0.523%, 3.66 mV at ``clkbuf_macro1200``
+     - 0.523%, 3.66 mV at ``clkbuf_macro1200``
+   * - sign-off
+     - SIGNOFF PASS
+     - SIGNOFF PASS (``record`` renewed first)
+
+At 1.25 times the stream the lane drops 0.65%, against its 0.75% part of the specification's 3%.
+
 Failed or unchecked
 -------------------
 
+- The gather stream's queue requests come from the testbench's own reading of the coalescer and crossbar
+  rules, not from the top's RTL. The merges stop once the first backlog is used up, because at one
+  transfer a cycle each way the queue cannot build another.
 - Nothing failed in the last run. It left out what the kit does not have (antenna rules, a hardened
   block inside the lane) and ran the deck on 36 of the die's 72 windows.
 - The register files have a typical view only, so every path through them, their power and the IR drop

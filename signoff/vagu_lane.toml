@@ -6,6 +6,14 @@ synth = "build/vagu_lane/synth/synth.v"
 def = "build/vagu_lane/final/final.def"
 gds = "build/vagu_lane/final/final.gds"
 
+# POWER
+# The gather stream's steady window, without the reset, the first refills and the drain.
+
+[power]
+workload = "test=workload"
+from_ns = "stream_start_ns"
+to_ns = "stream_end_ns"
+
 # MODES
 
 [[mode]]
