@@ -2,17 +2,18 @@ VAGU integration notes
 ======================
 
 The VAGU is one hard block that the core places beside its vector register file, with the eight data-cache
-banks along its east edge in bank order and the second-level TLB to the north. The present floorplan is
-440 x 218 um, and it grows to about 440 x 227 um when the north and south strips are widened for their
-wires. It has three
-clocks and three resets, and it relies on its neighbours for a few ordering and ownership rules.
+banks along its east edge in bank order and the second-level TLB to the north. The die is 472.12 x
+236.25 um (``runs/vagu_route.rst``), and the outline is fixed from the RTL freeze on. It has three clocks and
+three resets, and it relies on its neighbours for a few ordering and ownership rules.
 
 Clocks
 ------
 
 - ``clk`` arrives at the southwest corner from the core's clock spine, and ``aclk`` beside it. The block's
-  insertion from the ``clk`` pin to its registers is planned at 450 ps and is at most 590 ps. The Liberty
-  views carry the measured figure, to which the core balances its side.
+  insertion from the ``clk`` pin to its registers, lanes included, is at most 590 ps. Our flat measurement
+  gives 471 to 505 ps at SS for the latest register and 44 to 45 ps of skew over every ``clk`` register of
+  both levels (``runs/vagu_route.rst``, ``make measure-clock``). The Liberty views carry the measured
+  figure, to which the core balances its side.
 - ``aclk`` comes from the core's clock generator as ``clk`` divided by two, with its rising edges on every
   other rising edge of ``clk``. The block times every AXI4-Lite port against ``aclk`` and the crossing into
   ``clk`` as synchronous, so the generator must keep this phase in functional, capture and BIST modes.
@@ -56,6 +57,14 @@ Every one of these ports is registered inside the block with at most a buffer be
 The scan ports get 30% of the ``clk`` period in every mode, 273 ps in the at-speed modes, so that their
 registers stay near the south edge. ``tdo`` changes on the falling edge of ``tck``, and the tester samples
 it on the next rising edge.
+
+Power
+-----
+
+The block takes its supply from bumps on a 50 um pitch through M9 and M8 straps, and the top routes to M7.
+The static drop limit of 3% at 1.25 times the heavier load is shared as 1.8% at the top and 0.6% in each
+lane at 1.0 times. A lane draws 27.9 mW on the indexed gather stream and drops 0.49% on VDD and 0.52% on
+VSS (``runs/vagu_lane_route.rst``). The top's power and drop are not yet measured.
 
 Duties of the neighbours
 ------------------------

@@ -177,8 +177,10 @@ to a cancelled operation, so the register file sends all of them. A lane buffers
 TLB refill port
 ---------------
 
-A lane that misses in its micro-TLB sends one request, tagged ``{generation, lane}``, and each lane has at
-most one request outstanding. Responses may come in any order and are matched by tag. A response with
+Each lane's micro-TLB holds 24 translations and installs round robin. After a flush or a reset a lane
+that touches at most 24 pages, none of them faulting, therefore misses once on each. A lane that misses in
+its micro-TLB sends one request, tagged ``{generation, lane}``, and each lane has at most one request
+outstanding. Responses may come in any order and are matched by tag. A response with
 ``tlb_rsp_fault`` set is not installed, and the element completes as a translation fault.
 
 A response with ``tlb_rsp_large`` set gives a 2 MB page. The VAGU ignores ``VPN[8:0]`` and ``PPN[8:0]``

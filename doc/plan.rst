@@ -49,7 +49,7 @@ Units and sizes
 ---------------
 
 The plan's flop counts come from the widths below and its cells are estimates. The synthesis column is
-the top's synthesis at full size, counted by unit.
+the top's first synthesis at full size, counted by unit (``runs/vagu_place.rst``).
 
 Top units:
 
@@ -77,35 +77,42 @@ Lane units (``vagu_lane``):
    operation FIFO, "seq input register, 8-entry operation FIFO of 121 bits", "1,100", "2,600"
    ``vagu_agen``, "12 x 48 bit multiplier in two stages, base adder, index scale", 500, "4,800"
    ``vagu_index_buffer``, "``fakeregfile_64x64``, circular pointers, credit return", 40, 500
-   ``vagu_utlb``, "``TLB_ENTRIES`` = 16 entries of VPN 36, PPN 32, large and valid, match", "1,150", "4,200"
+   ``vagu_utlb``, "``TLB_ENTRIES`` = 24 entries of VPN 36, PPN 32, large and valid, match", "1,710", "5,200"
    ``vagu_bank_hash``, "XOR fold of the line, output register", 60, 400
    ``vagu_queue``, "two ``fakeregfile_128x64`` halves, 4 shadow entries of 87 bits, input, write and output registers, issue choice", 650, "4,600"
    ``vagu_lane_mbist``, March C- engine for the three macros, 150, 900
    port registers and control, "credit counters, reset registers, statistics pulses", 150, "2,000"
-   total, , "3,800", "20,000"
+   total, , "4,360", "21,000"
 
 Each micro-TLB entry costs about 70 flops and 50 cells of compare, so the accepted range of 8 to 24 entries
-moves the lane by about 1,000 cells either way.
+moves the lane by about 1,000 cells either way. The requirement's 20,000 cells are for the planned 16
+entries. The first synthesis of the lane at 16 entries gave 10,089 cells (recorded in the commit that set 24
+entries, not in ``runs/``), so we set ``TLB_ENTRIES`` to 24, the largest accepted size, which
+comes nearest to the estimate. At 24 entries the lane synthesizes to 11,277 cells, 4,414 of them registers,
+about 56% of the estimate (``runs/vagu_lane_place.rst``).
 
-The first synthesis of the top at full size gives 36,467 cells and 15,076 registers in 6,535 um2, with
-3.8% SLVT cells (R 92.7%, L 3.6%). The credit buffers that the loops below need hold most of the
+The top synthesizes to 36,364 cells, 15,376 of them registers, against the requirement's estimate of
+16,000 cells (``runs/vagu_route.rst``). The credit buffers that the loops below need hold most of the
 registers:
 
 - the bank slices' 64 entries of 87 bits, 5,568 flops
 - the coalescer's lane FIFOs, 64 entries of 43 bits, 2,752 flops
+- the register-file slices' 16 skid entries of 64 bits, 1,024 flops
 
-The top is therefore more than twice the requirement's estimate and above the specification's ceiling of
-32,000 cells, a miss at the first synthesis. The lane outline follows from the lane's count:
+The top is therefore 2.3 times the requirement's estimate and 14% above the specification's ceiling of
+32,000 cells, a miss that stands. We keep the buffers, because each is sized by its credit loop and a
+smaller one loses throughput (design review R1).
 
-==============================  ==================  ================================================
-figure                          lane                top
-==============================  ==================  ================================================
-planning estimate               20,000 cells        16,000 cells (requirement), 24,900 (our count)
-from the first synthesis        20,000 cells,       36,467 cells, 15,076 registers
-                                0.165 um2 average
-                                (plan's value)
-ceiling                         40,000 cells        32,000 cells
-==============================  ==================  ================================================
+==============================  ==================================  ===================================
+figure                          lane                                top
+==============================  ==================================  ===================================
+planning estimate               20,000 cells at 16 entries          16,000 cells (requirement), 24,900
+                                                                    (our count)
+synthesis                       11,277 cells, 4,414 registers,      36,364 cells, 15,376 registers
+                                24 entries                          (``runs/vagu_route.rst``)
+                                (``runs/vagu_lane_place.rst``)
+ceiling                         40,000 cells                        32,000 cells
+==============================  ==================================  ===================================
 
 Pipeline and latency
 --------------------
@@ -406,9 +413,9 @@ We use full scan with mux-D flops and the wrapped clock gate ``ICGx1_ASAP7_75t_R
 - A lockup latch sits at every step from the top into a lane and wherever a top segment changes between
   ``clk`` and ``aclk``. The latch holds the shifted bit for half a cycle against the skew between the
   two clocks. No chain crosses from one lane to another.
-- At the first synthesis's 15,076 top registers and the plan's 3,800 lane flops a chain holds about 235
-  top flops and 475 lane flops. Segments and lane chains
-  are balanced to one flop, so the longest chain is within a few flops of the shortest, far inside 5%.
+- The top has 15,245 scan flops, about 238 a segment, and each lane chain 551 or 552 flops
+  (``runs/vagu_lane_place.rst``). The 64 chains hold 789 to 791 flops, within 0.25% of each other, with
+  67 lockup latches (``runs/vagu_route.rst``).
 
 Flops left out of the chains:
 
@@ -426,69 +433,97 @@ capture value is masked, and no chain ends on it.
 Floorplan
 ---------
 
-The lanes, 95 x 76 um each, stand in two rows of four. Lanes 0 to 3 form the north row in R0 with their
-spine edge to the south, lanes 4 to 7 the south row in MX with their spine edge to the north, west to
-east. The floorplan script derives the die from the lane outline and the widths below, rounded up to whole
-sites and rows: 440.046 x 218.160 um (2.02:1).
+The lanes, 84.94 x 76.95 um each, stand in two rows of four. Lanes 0 to 3 form the north row in R0 with
+their spine edge to the south, lanes 4 to 7 the south row in MX with their spine edge to the north, west
+to east. The floorplan script derives the die from the lane outline, the spine and channel widths and the
+strip widths below, rounded up to whole sites and rows. The routed top is 472.12 x 236.25 um (2.00:1,
+111,538 um2, ``runs/vagu_route.rst``).
 
 ======================  ==========  ================================================================
 region                  size        contents
 ======================  ==========  ================================================================
-spine                   36 um high  broadcast repeaters, coalescer and crossbar at the centre, clock
-                                    trunk and H-tree
-north strip             15 um       north row's VRF and bank buses, TLB wires, AXI4-Lite registers,
+spine                   44 um high  broadcast repeaters, coalescer and crossbar at the centre, clock
+                                    trunk and column taps
+north strip             22.68 um    north row's VRF and bank buses, TLB wires, AXI4-Lite registers,
                                     TLB arbiter
-south strip             15 um       south row's VRF and bank buses, BIST wires, TAP, BIST control,
+south strip             15.66 um    south row's VRF and bank buses, BIST wires, TAP, BIST control,
                                     scan ports
-west strip              15 um       sequencer, VRF slices, clock entry and trunk
-east strip              15 um       bank slices
-channels between lanes  10 um       repeaters only
+west strip              42.23 um    sequencer, VRF slices, clock entry and trunk
+east strip              54.11 um    bank slices
+channels between lanes  12 um       repeaters only
 ======================  ==========  ================================================================
 
-The width is 15 + 4 x 95 + 3 x 10 + 15 = 440 um and the height 15 + 76 + 36 + 76 + 15 = 218 um. The north
-and south strips are too narrow for their wires, and the floorplan must widen them to at least 23 um and
-16 um (section Spine and strip buses), which makes the die about 440 x 227 um (1.94:1). The coalescer and
-crossbar sit at x = 220 um, the middle of the channel between lanes 1 and 2, so that the lanes' spine pins
-lie symmetric around them. Lane ``b`` owns bank ``b``, and the bank slices stand in the east strip in bank
-order, bank 0 at the north end.
+Each strip is as wide as the larger of two needs. One is the wires that cross it at its busiest cut,
+counted in section Spine and strip buses, at 27 wires per um. The other is the cells of its units at 55%
+over the strip's length. The script finds a unit's cells by query, from its registers' names through their
+input cones, and counts each flop as its scan twin and every cell 20% larger for repair and the tree. The
+north and south strips are set by their wires, the east and west strips by their cells. The lanes and the
+spine then set the height, and the east and west strips share equally what the width lacks of 2:1, which
+leaves the bank and VRF buses room to turn their corners. Cells and areas are from the top's routed run
+(``runs/vagu_route.rst``):
+
+=====  ===============================  ======  =========  ===========  ===========  =====
+strip  units                            cells   area um2   by wires um  by cells um  width
+=====  ===============================  ======  =========  ===========  ===========  =====
+west   sequencer, VRF slices            8,165   1,949      9.8          15.0         42.23
+east   bank slices                      10,665  3,491      13.2         26.9         54.11
+north  TLB arbiter, AXI4-Lite regs      2,131   467        22.6         2.3          22.68
+south  TAP, memory BIST control         747     153        15.6         0.7          15.66
+=====  ===============================  ======  =========  ===========  ===========  =====
+
+The height is 15.66 + 76.95 + 44 + 76.95 + 22.68 = 236.25 um and the width 42.23 + 4 x 84.94 + 3 x 12
++ 54.11 = 472.12 um, to within the rounding to sites. The spine and channels are wider than the plan's
+36 um and 10 um. The first route of this floorplan, with those widths, overflowed at the spine's centre
+(x = 200 to 240 um), where the coalescer and crossbar meet every lane's request and crossbar wires, and
+in the channel above it (``runs/vagu_route.rst``). The spine is now 44 um and the channels 12 um, the
+limit for plain channels.
+
+The coalescer and crossbar sit at x = 230 um, the middle of the channel between lanes 1 and 2, so that the
+lanes' spine pins lie nearly symmetric around them. Lane ``b`` owns bank ``b``, and the bank slices stand
+in the east strip in bank order, bank 0 at the north end. Regions hold the bank slices, the TLB arbiter
+with the AXI4-Lite registers and the TAP with the BIST control, each unit with its whole input cone, to
+their strips for the first global placement only. The sequencer and the VRF slices stay free, since fencing
+them into the west strip stretched their paths to the east lanes.
 
 Top pins:
 
 - The west edge holds ``op_*`` and ``op_done_*`` beside the spine, ``vrf_*`` of lanes 0 to 3 beside the
   north row and of lanes 4 to 7 beside the south row.
-- The east edge holds ``bank_*`` beside the lane that owns the bank, bank 0 at the north end and bank 7 at
-  the south end, about 22.5 um and 114 pins a bank.
+- The east edge holds ``bank_*`` in bank order, bank 0 at the north end and bank 7 at the south end,
+  banks 0 to 3 beside the north row and 4 to 7 beside the south row, about 23 to 25 um and 114 pins a bank.
 - The north edge holds ``tlb_*`` within 30 um of the middle and ``s_axi_*`` in the west half.
-- The south edge holds ``clk``, ``aclk``, ``rst_n`` and ``axi_rst_n`` in the first 15 um from the west
-  corner, then the TAP, ``scan_en`` and ``test_mode``. Each lane column has the 32 scan ports of its two
-  lanes below it.
+- The south edge holds ``clk``, ``aclk``, ``rst_n`` and ``axi_rst_n`` below the west strip, at the
+  southwest corner, then the TAP, ``scan_en`` and ``test_mode``. Each lane column has the 32 scan ports of
+  its two lanes below it.
+- Pins on the north and south edges stand on M5 between the M7 straps, because the straps' vias to the
+  edge rows shorted pins placed over them.
 
 The lane's spine edge carries every lane port except ``vrf_*`` and ``bank_*``, which sit on the outer edge.
 
 Lane outline
 ~~~~~~~~~~~~
 
-The outline is re-derived from the first synthesis count in section Units and sizes, row "from the first
-synthesis", which holds the plan's value until then.
+The lane's core is sized at 54% utilization from its synthesized cells, each flop counted as its scan
+twin, and its three macros with their 2.16 um halos. Cell areas are from the ASAP7 cell LEF and macro
+sizes from their LEFs. Figures are from the lane's placement and the floorplan measurement
+(``runs/vagu_lane_place.rst``, ``make measure-floorplan``):
 
-==================================================  ==========
-item                                                area (um2)
-==================================================  ==========
-standard cells, 20,000 at 0.165 um2                 3,300
-at 54% utilization                                  6,111
-index buffer, 8.36 x 28.00 with a 2 um halo         331
-two queue halves, 8.36 x 33.60, stacked, 2 um halo  758
-total                                               7,200
-outline 95 x 76                                     7,220
-==================================================  ==========
+======================================================  ===========
+item                                                    area (um2)
+======================================================  ===========
+synthesized cells, 11,277, with scan twins, and macros  3,161
+at 54% utilization                                      5,854
+core 80.62 x 72.63 um                                   5,855
+die 84.94 x 76.95 um, with a 2.16 um margin             6,536
+======================================================  ===========
 
-The average cell area comes from the ASAP7 cell LEF at a mix of 19% scan flops (``SDFHx1``, 1.350 x 0.270 um,
-0.365 um2) and 81% logic averaging 0.118 um2, about 8 sites of 0.054 x 0.270 um (``NAND2x1`` has 6,
-``AO22x1`` 9, ``FAx1`` 14). Macro sizes are from their LEFs. The macros stand flush with the lane's core edge
-and keep the halo on the sides that face logic, where their pins need room for hold buffers. Both queue
-halves stand in R0 at the east edge between the spine edge and the outer edge, 73.2 um tall with their
-halos inside the lane's 76 um, and their pins (all on the west side, M4) face the logic. The index buffer
-stands in MY at the west edge beside the VRF pins on the outer edge.
+The core height is set by the two queue halves, which stand one above the other on the east edge. Two
+macros of 33.6 um with their halos need 72.6 um, where 54% alone would give 68.4 um. The width then follows
+from the area. The macros stand flush with the lane's core edge and keep the halo on the sides that face
+logic, where their pins need room for hold buffers. Both queue halves stand in R0, and their pins (all on
+the west side, M4) face the logic. The index buffer stands in MY at the west edge, at the outer end beside
+the VRF pins. After routing the lane's cells and macros fill 58.6% of the core
+(``runs/vagu_lane_route.rst``).
 
 Spine and strip buses
 ~~~~~~~~~~~~~~~~~~~~~
@@ -527,8 +562,11 @@ lane reset                             1                         1
 total                                                            709
 =====================================  ========================  =====
 
-At 27 wires per um the buses need 26 um. The spine's 36 um leaves 10 um for the clock trunk with its shields
-and for pin access at the centre, where all eight lanes' 1,070 request and crossbar wires end.
+At 27 wires per um the buses need 26 um. The plan's 36 um left 10 um for the clock trunk and for pin
+access at the centre, where all eight lanes' 1,070 request and crossbar wires end. That was too little
+there. The first placement counted 733 nets on M4 and M6 across the centre of a 36 um spine, 20 a micron
+(``runs/vagu_place.rst``), and the first route of the derived strips overflowed at the spine's centre
+(``runs/vagu_route.rst``). The spine is 44 um.
 
 The TLB, configuration, statistics and BIST wires come from the lanes' spine edges north or south on M7
 over the lanes, and then run east-west in a strip. The north strip carries most just west of the TLB
@@ -545,10 +583,9 @@ flush, hash mode and merge enable                              3, shared by all 
 total                                                                                         609
 =============================================================  =============================  =====
 
-At 27 wires per um these need 22.6 um, so the north strip must be at least 23 um. The floorplan script
-still sets 15 um, which holds about 405 wires and leaves 204 without tracks. The floorplan must widen the
-strip before the top is routed. The global route of the first top placement, with 15 um strips, has its
-tightest spot at the north strip's edge over lane 3, at 114% of what detailed routing can fill.
+At 27 wires per um these need 22.6 um, and the north strip is 22.68 um. The global route of the first top
+placement, with 15 um strips, had its tightest spot at the north strip's edge over lane 3, at 114% of what
+detailed routing can fill (``runs/vagu_place.rst``).
 
 The south strip carries most at the same cut, where the TAP and BIST control in its west part send BIST
 wires east:
@@ -564,17 +601,19 @@ VRF buses of lanes 6 and 7                                     66 a lane        
 total                                                                                         420
 =============================================================  =============================  =====
 
-These need 15.6 um, so the south strip must be at least 16 um.
+These need 15.6 um, and the south strip is 15.66 um.
 
-In the west strip the four VRF buses of a row turn the corner at its ends, 264 wires or 10 um of the
-15 um. The sequencer and VRF slices take about 940 um2 of cells in synthesis, 29% of the strip.
+In the west strip the four VRF buses of a row turn the corner at its ends, 264 wires or 10 um. In the east
+strip the four bank buses of a row come down from each corner, 356 wires or 13 um of tracks over the
+slices. Both strips are wider for their cells (section Floorplan). The eight bank slices alone take
+3,491 um2 with scan twins and growth, which did not fit the plan's 15 um strip. At the first
+placement about three quarters of their 6,368 flops spilled into the north and south strips
+(``runs/vagu_place.rst``).
 
-In the east strip the four bank buses of a row come down from each corner, 356 wires or 13 um of tracks
-over the slices. The eight slices take 1,874 um2 of cells in synthesis (cell areas from the ASAP7 cell
-LEF), 57% of a 15 x 218 um strip, near the placement density of 55%.
-
-Channels carry no bus. 10 um, under the 12 um limit, leaves a repeater column and pin access beside the
-lanes' flush macros.
+Channels carry no bus and are 12 um, the limit, for a repeater column and pin access beside the lanes'
+flush macros. The floorplan measurement (``make measure-floorplan``) finds four of the six channels
+12.018 um wide, 18 nm over the limit, because the lane outline is rounded to sites. It fails on them, and
+this stays open.
 
 Top wires
 ~~~~~~~~~
@@ -587,48 +626,72 @@ lanes, run about 470 um, or 280 ps.
 Clock
 -----
 
-``clk`` and ``aclk`` enter at the southwest corner. The ``clk`` trunk runs north in the west strip to the
-spine (109 um), then east to the centre at x = 220 um (212 um). From there an H-tree branches at x = 115 and
-325 um and again at the four lane centres, where a leaf in the spine feeds the facing pair of lanes. Each
-lane's clock pin is in the middle of its spine edge, 175 um of tree from the centre and 495 um from the
-pin. The top's own leaves hang from the same tree level and are delayed to match the lanes' own insertion.
+``clk`` and ``aclk`` enter at the southwest corner. The floorplan script builds the ``clk`` trunk from 25
+``BUFx12f_ASAP7_75t_SL`` buffers, one every 90 um. It runs north in the west strip to the spine's middle
+line, east to the centre between lanes 1 and 2, then to two branch points and the four column taps in the
+spine. Each tap drives the clock pins of its column's facing pair of lanes, in the middle of their spine
+edges, and a tap for the top's sinks of that column. The trunk is kept from every repair.
 
-==================================  ==============
-part                                insertion (ps)
-==================================  ==============
-entry buffer and trunk, 320 um      175
-H-tree to a lane clock pin, 175 um  95
-lane's own tree (plan's value)      150
-margin                              30
-target                              450, limit 590
-==================================  ==============
+The tree builder then builds below every clock gate, and for ``tck``, first, and below the taps after, so
+that each gate is a sink with its tree behind it. A balance step holds each column's lanes (pin arrival
+plus the lane's own insertion, from its timing view) and its top sinks to the latest of all, with buffers
+on the early side. Built in one pass the gated branches came 408 ps apart, and hold repair could not close
+the fast corner behind them (``runs/vagu_route.rst``).
 
-Skew is budgeted at 60 ps against 100, made of 10 ps between the identical lane copies, 10 ps in the
-H-tree between R0 and MX lanes, 25 ps between the top's delayed leaves and the lanes, and 15 ps between ``aclk`` and
-``clk`` at the crossing registers. Insertion and skew are counted flat over top and lane registers
-together by our own measurement, since the top's sign-off sees only its own registers.
+The lane's own tree is built from its clock pin with SLVT ``BUFx12f`` buffers alone and gives 140 ps of
+insertion at SS (139.9 ps mean register arrival) and 11.8 ps of skew (``runs/vagu_lane_route.rst``).
 
-The ``aclk`` tree runs north in the west strip to the AXI4-Lite registers in the north strip and is
-balanced to the ``clk`` arrival at the registers it exchanges data with. ``tck`` has a small tree of its own
-in the south strip. In ``shift`` both ``clk`` and ``aclk`` carry the 100 MHz shift clock.
+Insertion and skew are counted flat over top and lane registers together, since the top's sign-off sees
+only its own registers. At SS:
+
+===============================================  =====  ========  ============================
+figure                                           plan   measured  source
+===============================================  =====  ========  ============================
+lane's own tree, mean register arrival           150    140       ``runs/vagu_lane_route.rst``
+insertion, latest register, flat                 450    471       ``runs/vagu_route.rst``
+skew over every ``clk`` register, flat           60     44        ``runs/vagu_route.rst``
+insertion, latest register, flat, late derates   450    505       ``make measure-clock``
+skew over every ``clk`` register, late derates   60     45        ``make measure-clock``
+===============================================  =====  ========  ============================
+
+Figures are in ps. Both stay under the specification's 590 ps and 100 ps, and the insertion is 21 to
+55 ps over the plan's 450 ps. The latest register in the measurement with late derates is a status flop
+of the BIST control (``u_mbist_ctrl``), and the lanes' registers arrive there at 469 to 488 ps. A trunk
+buffer every 50 um instead of 90 um put the balance target at 514 to 544 ps (``runs/vagu_route.rst``).
+
+The ``aclk`` tree runs beside the trunk in the west strip and east in the north strip to the AXI4-Lite
+registers, and is balanced to the ``clk`` registers of that unit. ``tck`` has a small tree of its own in the
+south strip. In ``shift`` both ``clk`` and ``aclk`` carry the 100 MHz shift clock.
 
 Power
 -----
 
-Bumps on a 50 um pitch feed M9 straps under each bump column and M8 straps across. M7 straps take the
-supply down to the lanes' M6 power pins and to the top's M1 rails. In the lanes, M5 and M6 straps feed the
-M1 rails, and M5 straps cross the macros' M4 power pins.
+Bumps on a 50 um pitch feed M9 straps under each bump column and M8 straps across. M7 straps, 10.8 um
+apart, take the supply down to the lanes' M6 power pins and to the top's M1 rails. In the lanes, M5 and M6
+straps feed the M1 rails, and M5 straps cross the macros' M4 power pins. The lane's M5 straps stand every
+2.7 um, with one within 0.3 um of the row ends beside the queue halves, and every 1.35 um over the macros.
 
 The limit is 3% static drop at 1.25 times the heavier load. Drop scales with current, so this is 2.4% at
 1.0 times, which we share as 1.8% at the top and 0.6% in the lanes. At 0.63 V these are 11.3 mV and
 3.8 mV. The top carries every lane's current from the bumps down the M9 to M7 stack, while a lane's grid
-spans only its own 95 x 76 um from its pins, so the top takes the larger share.
+spans only its own 84.94 x 76.95 um from its pins, so the top takes the larger share.
 
-We expect the indexed gather stream with every lane and queue busy to be the heavier load. Shift runs at
-100 MHz against 1.1 GHz. Even with every scan flop toggling each shift cycle against about 15% activity in
-the stream, shift dissipates about 0.1 x 1.5 / (1.1 x 1.15), or 12%, of the stream's dynamic power. The
-macros count 1.5 mW each at full rate, 36 mW in all. The scan shift estimate from the shift simulation must
-confirm the choice.
+The indexed gather stream with every lane and queue busy is the heavier load. The lane's scan shift power
+from the shift simulation is 4.0 mW, 0.15 of its workload (``runs/vagu_lane_route.rst``,
+``make measure-ir``). The macros count 1.5 mW each at full rate, and sign-off adds their Liberty energy on
+each clock edge. Measured drops:
+
+=====================================  ============================  ======  ===========================
+figure                                 at 1.0 times                  limit   source
+=====================================  ============================  ======  ===========================
+lane, gather stream, 27.9 mW           0.49% VDD, 0.52% VSS          0.6%    ``runs/vagu_lane_route.rst``
+lane, 1.25 times the gather stream     0.65%                         0.75%   ``runs/vagu_lane_route.rst``
+top                                    not yet measured              1.8%
+=====================================  ============================  ======  ===========================
+
+Both lane peaks sit at the index buffer and at the register files' clock buffer beside it, whose current
+does not depend on the traffic. The top's drop and power, and the sum of both levels' drops, are not yet
+measured, because the top has no sign-off report yet.
 
 Lane port budgets
 -----------------
@@ -682,3 +745,15 @@ placement than planned. Hold across the boundary is repaired on the top's side, 
 ``cfg_hash_mode`` and ``cfg_merge_enable`` come from the ``aclk`` CTRL register, and since ``aclk`` is
 synchronous that path is timed as one ``clk`` cycle. ``lane_id`` is a different constant in each copy and
 is timed like any other input. The top's own port budgets are in the integration notes.
+
+Flat timing of the routed top with its eight routed lanes, each level with its own parasitics, has
++43.4 ps of setup slack at SS and +7.2 ps of hold slack at FF (``runs/vagu_route.rst``). The worst setup
+path runs from ``bank_ready`` into a bank slice, inside the top, and no path across a lane's edge is worse.
+
+RTL freeze
+----------
+
+The RTL is frozen from this state. The die outline is 472.12 x 236.25 um (111,538 um2), from the routed
+top of ``runs/vagu_route.rst``. It is set by the lanes' outline at 54% utilization of the lane floorplan
+and by the strip, spine and channel widths derived in section Floorplan. From now on an RTL change needs a
+reason from a report, a review or a failing test, named in its commit message.
