@@ -1,7 +1,6 @@
 source flow/common/stage.tcl
 source flow/vagu/settings.tcl
-read_lane_timing
-open_stage detail_place
+open_top detail_place
 set_routing_layers -signal $routing_layers -clock $clock_layers
 
 # GLOBAL ROUTE

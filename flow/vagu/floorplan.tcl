@@ -16,13 +16,65 @@ set lane_master [[[ord::get_db_block] findInst [lindex $lanes 0]] getMaster]
 set lane_width [ord::dbu_to_microns [$lane_master getWidth]]
 set lane_height [ord::dbu_to_microns [$lane_master getHeight]]
 
-# DIE
-# The die follows from the lane outline and the strip, spine and channel widths, rounded up to whole
-# sites and rows.
+# UNITS BY STRIP
+# Each strip's units are found by their register names, and their cells as they will stand after the
+# scan swap, repair and the tree.
+set block [ord::get_db_block]
+set claimed [dict create]
+set unit_area [dict create]
+foreach {side patterns} $strip_units {
+    set cells [unit_cells $patterns $claimed]
+    set claimed [dict merge $claimed $cells]
+    dict set unit_area $side [expr {$strip_growth * [scan_area $cells]}]
+    puts [format "%-5s strip units: %6d cells, %8.1f um2 with scan and growth" $side [dict size $cells] [dict get $unit_area $side]]
+}
+
+# STRIP WIDTHS
+# A strip takes the larger of its wires' width and its cells' area at the strip utilization over its
+# length. The east and west strips run the full height, the north and south strips between them, so the
+# widths are found together in a few rounds.
 set site_width 0.054
 set row_height 0.270
-set width [expr {2 * $strip + 4 * $lane_width + 3 * $channel}]
-set height [expr {2 * $strip + 2 * $lane_height + $spine}]
+set widths [dict create west $strip_least east $strip_least north $strip_least south $strip_least]
+for {set round 0} {$round < 8} {incr round} {
+    set height [expr {[dict get $widths north] + [dict get $widths south] + 2 * $lane_height + $spine}]
+    set width [expr {[dict get $widths west] + [dict get $widths east] + 4 * $lane_width + 3 * $channel}]
+    foreach side {west east north south} {
+        set length [expr {$side in {west east} ? $height : $width - [dict get $widths west] - [dict get $widths east]}]
+        set by_wires [expr {[dict get $strip_wires $side] / $wires_per_um}]
+        set by_area [expr {[dict get $unit_area $side] / ($strip_utilization * $length)}]
+        dict set widths $side [expr {max($strip_least, $by_wires, $by_area)}]
+        dict set reasons $side [format "wires %.1f um, cells %.1f um" $by_wires $by_area]
+    }
+}
+
+# The lanes and the spine set the height. The east and west strips share what the width lacks of the
+# aspect goal, so that the bank buses and the register-file buses have room to turn their corners.
+set height [expr {[dict get $widths north] + [dict get $widths south] + 2 * $lane_height + $spine}]
+set width [expr {[dict get $widths west] + [dict get $widths east] + 4 * $lane_width + 3 * $channel}]
+set short [expr {$aspect_goal * $height - $width}]
+if {$short > 0} {
+    foreach side {west east} {
+        dict set widths $side [expr {[dict get $widths $side] + $short / 2}]
+    }
+}
+foreach side {west east} {
+    dict set widths $side [expr {ceil([dict get $widths $side] / $site_width) * $site_width}]
+}
+foreach side {north south} {
+    dict set widths $side [expr {ceil([dict get $widths $side] / $row_height) * $row_height}]
+}
+foreach side {west east north south} {
+    puts [format "%-5s strip %6.2f um (%s)" $side [dict get $widths $side] [dict get $reasons $side]]
+}
+set west [dict get $widths west]
+set east [dict get $widths east]
+set north [dict get $widths north]
+set south [dict get $widths south]
+
+# DIE
+set width [expr {$west + $east + 4 * $lane_width + 3 * $channel}]
+set height [expr {$north + $south + 2 * $lane_height + $spine}]
 set width [expr {ceil($width / $site_width - 1e-6) * $site_width}]
 set height [expr {ceil($height / $row_height - 1e-6) * $row_height}]
 initialize_floorplan -die_area [list 0 0 $width $height] -core_area [list 0 0 $width $height] -site $site
@@ -33,14 +85,14 @@ set_routing_layers -signal $routing_layers -clock $clock_layers
 # Lanes 0 to 3 form the north row, unturned, so the spine edge of the master faces south. Lanes 4
 # to 7 form the south row, mirrored, spine edge north. Lane n and lane n+4 share a column. Each row
 # of lanes starts on a row boundary, and place_macro moves each lane onto the tracks of its edge pins.
-set south_row [expr {round($strip / $row_height) * $row_height}]
-set north_row [expr {round(($height - $strip - $lane_height) / $row_height) * $row_height}]
+set south_row [expr {round($south / $row_height) * $row_height}]
+set north_row [expr {round(($height - $north - $lane_height) / $row_height) * $row_height}]
 set spine_bottom [expr {$south_row + $lane_height}]
 set spine_top $north_row
 foreach lane $lanes {
     regexp {(\d+)$} $lane -> number
     set column [expr {$number % 4}]
-    set x [expr {$strip + $column * ($lane_width + $channel)}]
+    set x [expr {$west + $column * ($lane_width + $channel)}]
     if {$number < 4} {
         place_macro -macro_name $lane -location [list $x $north_row] -orientation R0
     } else {
@@ -105,16 +157,16 @@ for {set bank 0} {$bank < 8} {incr bank} {
 }
 
 # TLB refill, north middle beside the arbiter
-set_io_pin_constraint -pin_names [names {tlb_*}] -region top:[expr {$middle - 30}]-[expr {$middle + 30}] -group -order
+set_io_pin_constraint -pin_names [names {tlb_*}] -region top:[expr {$middle - 30}]-[expr {$middle + 30}]
 
 # AXI4-Lite, north west half
-set_io_pin_constraint -pin_names [names {s_axi_*}] -region top:$strip-[expr {$middle - 40}] -group -order
+set_io_pin_constraint -pin_names [names {s_axi_*}] -region top:$west-[expr {$middle - 40}]
 
 # clocks and resets, south west corner where the clock spine of the core arrives
-set_io_pin_constraint -pin_names {clk aclk rst_n axi_rst_n} -region bottom:1-$strip -group -order
+set_io_pin_constraint -pin_names {clk aclk rst_n axi_rst_n} -region bottom:1-$west
 
 # test access port and scan control, south beside the clock entry
-set_io_pin_constraint -pin_names {tck tms tdi tdo trst_n scan_en test_mode} -region bottom:$strip-[expr {$strip + 10}] -group -order
+set_io_pin_constraint -pin_names {tck tms tdi tdo trst_n scan_en test_mode} -region bottom:$west-[expr {$west + 10}]
 
 # Chain k runs through lane k/8, so each column of lanes gets the scan ports of its two lanes.
 for {set column 0} {$column < 4} {incr column} {
@@ -122,12 +174,21 @@ for {set column 0} {$column < 4} {incr column} {
     foreach lane [list $column [expr {$column + 4}]] {
         set port [concat $port [bits scan_in [expr {8 * $lane}] [expr {8 * $lane + 7}]] [bits scan_out [expr {8 * $lane}] [expr {8 * $lane + 7}]]]
     }
-    set left [expr {$strip + $column * ($lane_width + $channel) + 20}]
+    set left [expr {$west + $column * ($lane_width + $channel) + 20}]
     set right [expr {$left + $lane_width - 40}]
-    set_io_pin_constraint -pin_names $port -region bottom:$left-$right -group -order
+    set_io_pin_constraint -pin_names $port -region bottom:$left-$right
 }
 
-place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -corner_avoidance 1
+# The vias from the M7 straps to the edge rows would short pins on the top and bottom edges, so those
+# pins stand between the straps, in their regions but not as one group.
+set excluded {}
+for {set x $strap_offset} {$x < $width} {set x [expr {$x + $strap_pitch / 2}]} {
+    set low [expr {max(0, $x - $strap_clearance)}]
+    set high [expr {min($width, $x + $strap_width + $strap_clearance)}]
+    lappend excluded -exclude top:$low-$high -exclude bottom:$low-$high
+}
+place_pins -hor_layers {M4 M6} -ver_layers {M5} -corner_avoidance 1 {*}$excluded
 
-puts [format "lane %.3f x %.3f um, die %.3f x %.3f um" $lane_width $lane_height $width $height]
+puts [format "lane %.3f x %.3f um, die %.3f x %.3f um (%.2f:1), strips west %.2f east %.2f north %.2f south %.2f um" \
+    $lane_width $lane_height $width $height [expr {$width / $height}] $west $east $north $south]
 save_stage floorplan

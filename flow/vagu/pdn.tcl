@@ -1,7 +1,6 @@
 source flow/common/stage.tcl
 source flow/vagu/settings.tcl
-read_lane_timing
-open_stage floorplan
+open_top floorplan
 
 # SUPPLY NETS
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
@@ -20,7 +19,7 @@ set_layer_rc -layer M9 -resistance 8.9e-3
 define_pdn_grid -name top
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.428
+add_pdn_stripe -grid top -layer M7 -width $strap_width -spacing $strap_spacing -pitch $strap_pitch -offset $strap_offset
 add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 23.4 -pitch 50 -offset 24.2
 add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 23.4 -pitch 50 -offset 24.2
 add_pdn_connect -grid top -layers {M1 M2}

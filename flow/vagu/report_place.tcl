@@ -1,7 +1,6 @@
 source flow/common/stage.tcl
 source flow/vagu/settings.tcl
-read_lane_timing
-open_stage detail_place
+open_top detail_place
 estimate_parasitics -placement
 
 # TIMING AT PLACEMENT
@@ -27,8 +26,8 @@ set summary [open $reports/place_summary.txt w]
 puts $summary "setup [string trim $setup_worst], [string trim $setup_total]"
 puts $summary "hold [string trim $hold_worst], [string trim $hold_total]"
 puts $summary [string trim $area]
-if {[file exists $lane_timing]} {
-    puts $summary "lanes timed by $lane_timing"
+if {[file exists $lane_views/vagu_lane_slow.lib]} {
+    puts $summary "lanes timed by $lane_views/vagu_lane_slow.lib"
 } else {
     puts $summary "lanes without a timing view: paths into and out of the lanes are not timed"
 }

@@ -1,20 +1,53 @@
 set design vagu
 
 # FLOORPLAN
-# Lanes in two rows of four. Strips at every die edge, the spine between the rows and plain
-# channels between the lanes.
-set strip 15.0
-set spine 36.0
-set channel 10.0
+# Lanes in two rows of four, the spine between the rows and plain channels between the lanes. Each
+# strip is as wide as the larger of its wires and its units' cells need. The spine and the channels are
+# wider than the plan's 36 and 10 um: the first global route overflowed at the spine's centre, where the
+# coalescer and crossbar meet every lane's request and crossbar wires, and in the channel above it.
+set spine 44.0
+set channel 12.0
 set site asap7sc7p5t
 set tap_cell TAPCELL_ASAP7_75t_R
 set tap_distance 25
 set lane_halo 1.0
+set aspect_goal 2.0
+
+# Wires that cross each strip at its busiest cut, as counted from the spine and strip buses in the
+# specification, and the wires a micron that M4 and M6 (or M5 and M7) carry together after derating.
+set strip_wires {north 609 south 420 west 264 east 356}
+set wires_per_um 27.0
+
+# Units by the names of their registers, and the strip each stands in. The units' cells are found from
+# their registers' input cones. Cells grow by the scan flops and by a fifth for repair and the tree
+# before routing, and a strip is filled to the strip utilization.
+set strip_units {
+    west  {u_sequencer* g_slice*.u_vrf_slice*}
+    east  {g_slice*.u_bank_slice*}
+    north {u_tlb_arbiter* u_axi_regs*}
+    south {u_tap* u_mbist_ctrl* u_trst_sync*}
+}
+set strip_growth 1.2
+set strip_utilization 0.55
+set strip_least 10.0
+
+# Units held to their strip by a region during placement. The sequencer and register-file slices stay
+# free, since their paths into the spine and the lanes are short either way.
+set fenced_units {east north south}
 
 # LANE VIEWS
 # The lane's own abstract replaces the early one as soon as the lane is laid out.
 set lane_lef $::env(LANE_LEF)
-set lane_timing build/vagu_lane/views/vagu_lane_slow.lib
+set lane_views build/vagu_lane/views
+
+# SUPPLY STRAPS
+# M7 straps of both rails reach down to the rails at every row, the die's edge rows too, so top and
+# bottom pins keep clear of them.
+set strap_width 0.544
+set strap_spacing 4.856
+set strap_pitch 10.8
+set strap_offset 2.428
+set strap_clearance 0.6
 
 # ROUTING
 set routing_layers M2-M7
@@ -22,17 +55,116 @@ set clock_layers M4-M7
 
 # CELLS
 # As in synthesis, no tiny drives and no flop without a scan twin.
-set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* SDF*}
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_*}
 
 # PLACEMENT
 set placement_density 0.55
 
-# A lane has no timing view before its own layout, and the top then cannot time paths into or out of it.
-proc read_lane_timing {} {
-    global lane_timing
-    if {[file exists $lane_timing]} {
-        read_liberty $lane_timing
-    } else {
-        puts "lane timing view $lane_timing not found: paths into and out of the lanes are not timed"
+# SCAN
+# TAP flops run on tck with an asynchronous reset, and reset synchronizer stages have one too; neither has
+# a scan twin, and the tester drives both directly.
+set scan_chains 64
+set lane_chains 8
+set scan_exclude {u_tap.* *reset_sync.* u_trst_sync.*}
+set sync_first_stages {*sync*stage1*}
+set lockup_latch DLLx1_ASAP7_75t_R
+
+# Timing views of the lane, one a corner, read before the database so that the lanes link to them.
+proc read_lane_timing {{corners {}}} {
+    global lane_views
+    foreach corner [expr {[llength $corners] ? $corners : "slow"}] {
+        set view $lane_views/vagu_lane_$corner.lib
+        if {![file exists $view]} {
+            puts "lane timing view $view not found: paths into and out of the lanes are not timed"
+            continue
+        }
+        if {[llength $corners]} {
+            read_liberty -corner $corner $view
+        } else {
+            read_liberty $view
+        }
     }
+}
+
+proc open_top {stage {corners {}} {mode func}} {
+    global design
+    read_libraries $corners
+    read_lane_timing $corners
+    read_db build/$design/$stage/$stage.odb
+    read_timing $mode
+}
+
+# Cells of the units whose registers match the patterns: the registers and every cell of their input
+# cones up to other registers, ports and lanes. A cell shared by two units goes to the first.
+proc unit_cells {patterns {claimed {}}} {
+    set block [ord::get_db_block]
+    set found [dict create]
+    set stack {}
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {![$master isSequential] || [$master isBlock]} continue
+        foreach pattern $patterns {
+            if {[string match $pattern [$inst getName]]} {
+                dict set found [$inst getName] $inst
+                lappend stack $inst
+                break
+            }
+        }
+    }
+    while {[llength $stack]} {
+        set inst [lindex $stack end]
+        set stack [lrange $stack 0 end-1]
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+            foreach driver [$net getITerms] {
+                if {![$driver isOutputSignal]} continue
+                set source [$driver getInst]
+                set master [$source getMaster]
+                set name [$source getName]
+                if {[$master isSequential] || [$master isBlock] || [dict exists $found $name] || [dict exists $claimed $name]} continue
+                dict set found $name $source
+                lappend stack $source
+            }
+        }
+    }
+    return $found
+}
+
+# Area of a set of cells once each flop is its scan twin.
+proc scan_area {cells} {
+    set db [ord::get_db]
+    set area 0.0
+    dict for {name inst} $cells {
+        set master [$inst getMaster]
+        if {[regexp {^DFFHQNx([123])_ASAP7_75t_(R|L|SL)$} [$master getName] -> size flavour]} {
+            set master [$db findMaster SDFHx${size}_ASAP7_75t_$flavour]
+        }
+        set area [expr {$area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+    }
+    return $area
+}
+
+# The clock port behind a flop's clock pin, through clock gates and buffers.
+proc clock_port {iterm} {
+    set net [$iterm getNet]
+    while {$net ne "NULL"} {
+        foreach bterm [$net getBTerms] {
+            return [$bterm getName]
+        }
+        set next "NULL"
+        foreach driver [$net getITerms] {
+            if {![$driver isOutputSignal]} continue
+            set inst [$driver getInst]
+            set master [[$inst getMaster] getName]
+            if {[string match ICG* $master]} {
+                set next [[$inst findITerm CLK] getNet]
+            } elseif {[regexp {^(BUF|INV)} $master]} {
+                set next [[$inst findITerm A] getNet]
+            }
+        }
+        set net $next
+    }
+    return ""
 }
