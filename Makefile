@@ -137,6 +137,7 @@ clean:
 	rm -rf $(LANE) $(TOP)
 
 include checks.mk
+include bist.mk
 include measure.mk
 include ci.mk
 
@@ -145,3 +146,13 @@ include ci.mk
 .PHONY: model
 model:
 	$(MAKE) -C model/murphi all
+
+# SIGN-OFF
+# Both levels from their sources to GDS and their sign-off runs, the lane first since the top takes its
+# views, then the project's own checks on the final netlists. Outside CI.
+.PHONY: signoff
+signoff:
+	$(MAKE) signoff-lane
+	$(MAKE) signoff-top
+	$(MAKE) measure
+	$(MAKE) scan-shift-lane scan-shift-top netlist-report-lane xcheck-lane xcheck-top bist-netlist

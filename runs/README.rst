@@ -1,0 +1,97 @@
+Runs
+====
+
+One row for each run that decided something, oldest first. Setup and hold are the worst slack at the
+slow corner (setup) and the fast corner (hold, from the clock tree on), with 5% OCV and 27 ps of setup
+uncertainty. Before the clock tree, hold is read with ideal clocks at the slow corner. Overflow is the
+global router's, DRC the router's checker and the kit's deck. Area is the standard-cell area of the level
+without its macros or lanes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - area (um2)
+     - record
+   * - first synthesis, 16 TLB entries
+     - lane
+     - synthesis
+     - +13.6
+     - 0
+     - 
+     - 
+     - 
+     - 2,577 (10,089 cells)
+     - size set ``TLB_ENTRIES`` to 24 (commit "Size the micro-TLB at 24 entries")
+   * - first placement
+     - lane
+     - detailed placement
+     - +53.1
+     - 0
+     - -7.1
+     - 
+     - 
+     - 2,027 after synthesis (11,277 cells)
+     - ``vagu_lane_place.rst``
+   * - first placement
+     - top
+     - detailed placement, global route
+     - -112.9
+     - -597
+     - -20.4
+     - 0
+     - 
+     - 8,043
+     - ``vagu_place.rst``
+   * - routed, sign-off
+     - lane
+     - GDS, whole sign-off run, SIGNOFF PASS
+     - +121.3
+     - 0
+     - +8.8
+     - 0
+     - 0
+     - 2,607
+     - ``vagu_lane_route.rst``, ``vagu_lane_signoff.txt``
+   * - gather workload for power
+     - lane
+     - whole sign-off run, SIGNOFF PASS
+     - +121.3
+     - 0
+     - +8.8
+     - 0
+     - 0
+     - 2,607
+     - ``vagu_lane_route.rst`` (IR 0.49% and 0.52% at 27.9 mW)
+   * - routed
+     - top
+     - routed, extracted, GDS
+     - +37.7
+     - 0
+     - +1.2
+     - 48 tracks, none short
+     - 0 (router)
+     - 11,903
+     - ``vagu_route.rst``
+   * - flat, top and lanes
+     - both
+     - timing of the final netlists
+     - +43.4
+     - 0
+     - +7.2
+     - 
+     - 
+     - 
+     - ``vagu_route.rst``, ``make measure``
+
+The benches, coverage and mutants of both levels are recorded in ``function.rst``.
+
+``signoff.csv`` holds the main figures of the last whole sign-off run that passed, for the command's
+``record`` check.

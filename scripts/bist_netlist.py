@@ -1,0 +1,165 @@
+#!/usr/bin/env python3
+import argparse
+import glob
+import hashlib
+import json
+import os
+import re
+import shutil
+import subprocess
+import sys
+import time
+
+TOP_NETLISTS = ["build/signoff/vagu/layout/final.v", "build/vagu/final/final.v"]
+LANE_NETLISTS = ["build/signoff/vagu_lane/layout/final.v", "build/vagu_lane/final/final.v"]
+MACROS = 24
+
+
+def fail(message):
+    print("BIST NETLIST FAIL %s" % message)
+    sys.exit(1)
+
+
+def first_present(paths, level):
+    for path in paths:
+        if os.path.isfile(path) and os.path.getsize(path) > 0:
+            return path
+    fail("no final netlist of %s (looked for %s)" % (level, ", ".join(paths)))
+
+
+def digest(path):
+    hasher = hashlib.sha256()
+    with open(path, "rb") as handle:
+        for block in iter(lambda: handle.read(1 << 20), b""):
+            hasher.update(block)
+    return hasher.hexdigest()
+
+
+def bench_runs():
+    design = json.load(open("design.json"))
+    runs = {}
+    for entry in design["bench"]["plusargs"]:
+        name = re.search(r"\+test=(\S+)", entry)
+        if name:
+            runs[name.group(1)] = entry.split()
+    return design, runs
+
+
+# BUILD
+# The final netlists are copied first, because a sign-off run empties its folder when it starts.
+def build(arguments):
+    top = first_present(TOP_NETLISTS, "vagu")
+    lane = first_present(LANE_NETLISTS, "vagu_lane")
+    record_path = os.path.join(arguments.work, "sources.json")
+    binary = os.path.join(arguments.work, "obj", "bench")
+    if os.path.isfile(record_path) and os.path.isfile(binary):
+        old = json.load(open(record_path))
+        if (old["top"], old["lane"], old["top_sha256"], old["lane_sha256"]) == (top, lane, digest(top), digest(lane)):
+            print("bench on %s and %s is up to date" % (top, lane))
+            return
+    netlists = os.path.join(arguments.work, "netlist")
+    shutil.rmtree(arguments.work, ignore_errors=True)
+    os.makedirs(netlists)
+    copies = []
+    for source, name in ((top, "vagu.v"), (lane, "vagu_lane.v")):
+        copy = os.path.join(netlists, name)
+        shutil.copyfile(source, copy)
+        copies.append(copy)
+    with open(copies[0]) as handle:
+        text = handle.read()
+    instances = re.findall(r"^\s*vagu_lane\s+\\?(\S+)\s*\(", text, re.MULTILINE)
+    if len(instances) != 8:
+        fail("%s holds %d lane instances, expected 8" % (top, len(instances)))
+    if re.search(r"^\s*module\s+vagu_lane\b", text, re.MULTILINE):
+        fail("%s defines vagu_lane itself, so the lane netlist would not be bound" % top)
+
+    design, _ = bench_runs()
+    bench = [path for pattern in design["bench"]["files"] for path in sorted(glob.glob(pattern))]
+    files = arguments.cells + copies + sorted(glob.glob("tb/models/*.v")) + bench
+    with open(os.path.join(arguments.work, "files.f"), "w") as handle:
+        handle.write("\n".join(files) + "\n")
+    record = {"top": top, "lane": lane, "top_sha256": digest(copies[0]), "lane_sha256": digest(copies[1]),
+              "lane_instances": instances}
+    with open(record_path + ".new", "w") as handle:
+        json.dump(record, handle, indent=1)
+
+    # Every register and memory word starts at a random value, since the bench judges outputs only after reset.
+    command = ["verilator", "--binary", "--timing", "--timescale", "1ns/1ps", "-Wno-fatal", "-Wno-lint",
+               "-Wno-style", "-Wno-UNOPTFLAT", "-Wno-MODDUP", "-Wno-TIMESCALEMOD", "-DFUNCTIONAL", "-DUNIT_DELAY=",
+               "--x-initial", "unique", "--x-assign", "unique", "-j", str(arguments.threads),
+               "--output-split", "20000", "--output-split-cfuncs", "1000", "-CFLAGS", "-O1",
+               "--Mdir", os.path.join(arguments.work, "obj"), "--top-module", design["bench"]["top"],
+               "-o", "bench", "-f", os.path.join(arguments.work, "files.f")]
+    start = time.time()
+    with open(os.path.join(arguments.work, "build.log"), "w") as log:
+        log.write(" ".join(command) + "\n")
+        log.flush()
+        status = subprocess.call(command, stdout=log, stderr=subprocess.STDOUT)
+    if status != 0:
+        fail("the bench did not build on the netlists (exit %d, %s)" % (status, os.path.join(arguments.work, "build.log")))
+    os.replace(record_path + ".new", record_path)
+    print("built the bench on %s and %s (8 lanes) in %.0f s" % (top, lane, time.time() - start))
+
+
+# RUN
+def run(arguments):
+    _, runs = bench_runs()
+    if arguments.test not in runs:
+        fail("design.json has no run +test=%s" % arguments.test)
+    plusargs = runs[arguments.test] + arguments.plusarg
+    binary = os.path.join(arguments.work, "obj", "bench")
+    if not os.path.isfile(binary):
+        fail("no bench built in %s" % arguments.work)
+    command = [binary, "+verilator+rand+reset+2", "+verilator+seed+%d" % arguments.seed] + plusargs + \
+        ["+period_ns=0.909"]
+    start = time.time()
+    with open(arguments.log, "w") as log:
+        log.write(" ".join(command) + "\n")
+        log.flush()
+        try:
+            status = subprocess.call(command, stdout=log, stderr=subprocess.STDOUT, timeout=arguments.seconds)
+        except subprocess.TimeoutExpired:
+            status = "timeout after %d s" % arguments.seconds
+    seconds = time.time() - start
+    text = open(arguments.log).read()
+    passed = status == 0 and re.search(r"^BENCH PASS$", text, re.MULTILINE) is not None \
+        and "BENCH FAIL" not in text and "BENCH ERROR" not in text
+    figure = re.search(r"^FIGURE mbist_cycles (\d+)", text, re.MULTILINE)
+    summary = re.search(r"^BIST with .*$", text, re.MULTILINE)
+    errors = re.findall(r"^BENCH ERROR .*$", text, re.MULTILINE)
+    result = {"test": arguments.test, "plusargs": plusargs, "status": status, "seconds": round(seconds, 1),
+              "pass": bool(passed), "mbist_cycles": int(figure.group(1)) if figure else None,
+              "errors": errors[:5]}
+    with open(arguments.log + ".json", "w") as handle:
+        json.dump(result, handle, indent=1)
+    words = "+test=%s %s in %.0f s" % (arguments.test, "BENCH PASS" if passed else "failed (%s)" % status, seconds)
+    if figure:
+        words += ", FIGURE mbist_cycles %s" % figure.group(1)
+    if summary:
+        words += ", %s" % summary.group(0)
+    if errors:
+        words += ", first error: %s" % errors[0]
+    print("BIST NETLIST %s %s" % ("PASS" if passed else "FAIL", words))
+    sys.exit(0 if passed else 1)
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    commands = parser.add_subparsers(dest="command", required=True)
+    building = commands.add_parser("build")
+    building.add_argument("--work", required=True)
+    building.add_argument("--threads", type=int, default=4)
+    building.add_argument("cells", nargs="+")
+    running = commands.add_parser("run")
+    running.add_argument("--work", required=True)
+    running.add_argument("--test", required=True)
+    running.add_argument("--log", required=True)
+    running.add_argument("--seed", type=int, default=1)
+    running.add_argument("--seconds", type=int, default=1200)
+    running.add_argument("--plusarg", action="append", default=[])
+    arguments = parser.parse_args()
+    {"build": build, "run": run}[arguments.command](arguments)
+
+
+if __name__ == "__main__":
+    main()
