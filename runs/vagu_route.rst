@@ -2,7 +2,8 @@ Top from placement to a routed GDS
 ==================================
 
 We took the top ``vagu`` from its first placement to a routed, filled database and a GDS with the eight
-lanes merged in, and ran the sign-off command on it once. The lanes stood as the lane's own final views
+lanes merged in. The sign-off command ran once in whole, on the layout just before port buffers were
+added (section Sign-off). The lanes stood as the lane's own final views
 (abstract, netlist, parasitics, slow, typical and fast timing models, GDS) from its routed database, whose
 own sign-off run had passed. The top's RTL changed twice during these runs, and synthesis and every later
 stage ran again each time.
@@ -172,19 +173,19 @@ unit in the same way.
      - insertion, latest (ps)
      - skew (ps)
    * - slow
-     - 442.8
-     - 443.1
-     - 470.9
-     - 44.4
+     - 446.8
+     - 441.8
+     - 467.3
+     - 31.6
    * - fast
-     - 300.5
-     - 297.5
-     - 327.7
-     - 39.8
+     - 301.7
+     - 296.6
+     - 327.1
+     - 36.2
 
-The insertion is 21 ps over the 450 ps target and under the 590 ps limit, and the skew is inside the 60 ps
+The insertion is 17 ps over the 450 ps target and under the 590 ps limit, and the skew is inside the 60 ps
 target. With a trunk buffer every 50 um the balance target, the latest column's mean arrival, was 514 to
-544 ps; every 90 um it is 470 ps.
+544 ps; every 90 um it is 478 ps.
 
 Results
 -------
@@ -198,37 +199,37 @@ Results
      - setup fast
      - hold fast
    * - tree, before repair
-     - -65.8
-     - -86.3
-     - +154.2
-     - -65.9
+     - -78.0
+     - -58.7
+     - +149.3
+     - -58.1
    * - tree, after repair
-     - +51.0
-     - +20.9
-     - +208.2
-     - +4.9
+     - +27.6
+     - +22.9
+     - +191.2
+     - +5.0
    * - global route, before repair
-     - -94.7
-     - +13.6
-     - +191.3
-     - -24.0
+     - -65.0
+     - +12.1
+     - +189.0
+     - -25.6
    * - global route, after repair
-     - +18.1
-     - +28.4
-     - +188.0
-     - +6.6
+     - +39.1
+     - +27.9
+     - +191.1
+     - +6.4
    * - routed, extracted
-     - +37.7
-     - +28.1
-     - +227.4
-     - +1.2
+     - +42.9
+     - +22.9
+     - +224.1
+     - +6.1
    * - flat, top and lanes
-     - +43.4
-     - +26.2
-     - +223.2
-     - +7.2
+     - +34.2
+     - +22.9
+     - +215.2
+     - +6.1
 
-Every TNS after repair is 0; before repair hold TNS was -45,433 ps at the slow corner. The ECO stage found nothing to mend: no setup or hold miss and no slew, capacitance
+Every TNS after repair is 0; before repair hold TNS was -29,024 ps at the slow corner and -38,304 ps at the fast one. The ECO stage found nothing to mend: no setup or hold miss and no slew, capacitance
 or fanout violation, so the routed database is the final one.
 
 .. list-table::
@@ -243,9 +244,9 @@ or fanout violation, so the routed database is the final one.
    * - top cells after synthesis
      - 36,364 (15,376 registers)
    * - top cells routed (taps and fillers left out)
-     - 86,009, of them 9,997 hold buffers, 1,657 clock buffers, 12.2% SLVT; 11,903 um2
+     - 84,258, of them 9,051 hold buffers, 1,644 clock buffers and 399 port buffers, 12.8% SLVT; 11,776 um2
    * - global route overflow
-     - 48 tracks on 48 gcell edges after the last pass, none short of tracks; tightest area 97%
+     - 21 tracks on 21 gcell edges after the last pass, none short of tracks; tightest area 96%
    * - detailed route violations
      - 0 (router's checker), wire 949 mm on M2 to M7
    * - scan chains
@@ -253,4 +254,94 @@ or fanout violation, so the routed database is the final one.
    * - run time, synthesis to GDS
      - about 6 minutes (placement 54 s, tree 72 s, routing 53 s), peak 3.2 GB
 
-SIGNOFF_SECTION
+Sign-off
+--------
+
+The early run passed (SIGNOFF PARTIAL, every early check) on the synthesized netlist and on the placed DEF,
+with the port entries added to ``signoff/vagu.toml``: the scan ports at 0.273 ns in the at-speed modes and
+3.0 ns in shift, the TAP ports at 10 ns, a driver for the clocks and resets, and the functional budgets
+repeated for shift. The lane's own whole run had passed before the top's, on the GDS that the top merges.
+
+One whole run then went over the routed GDS as it stood before the port buffers. The slack figures below are the worst of the run's timing
+reports (extracted parasitics, one mode and corner a session).
+
+.. list-table:: Worst slack in the sign-off run's reports (ps)
+   :header-rows: 1
+
+   * - mode
+     - setup SS
+     - hold SS
+     - setup TT
+     - hold TT
+     - setup FF
+     - hold FF
+   * - func
+     - +38.3
+     - +27.8
+     - +162.2
+     - +16.5
+     - +220.5
+     - +6.2
+   * - shift
+     - +176.8
+     - +27.8
+     - +394.9
+     - +16.5
+     - +515.9
+     - +5.7
+   * - capture
+     - +38.3
+     - +27.8
+     - +162.2
+     - +16.5
+     - +220.5
+     - +6.2
+   * - bist
+     - +38.3
+     - +27.8
+     - +162.2
+     - +16.5
+     - +220.5
+     - +6.2
+
+The run's checks, in the order they ended (the excerpt is in ``vagu_signoff.txt``). clocks, ir, routing,
+sdc, constrained, exceptions, levels, goals, faults and record had not reported when this record was
+written, so the run has no verdict here:
+
+- passed: lock, size, design, bench, coverage, placement, gatesim, mutants, lvs, drc (231 of 1,152
+  windows, no rule beyond those stock blocks break), power, grid, macros, parasitics, slack (84 of 84),
+  corners.
+- failed: structure, equiv, rtl, crossings and electrical, each described below.
+- not applicable: rebuilt, frozen, antenna (the kit has no antenna rules).
+
+``electrical`` failed on 67 ports that met logic with no buffer between (``op_valid``, ``s_axi_araddr``
+and others). Detailed placement now puts a ``BUFx2_ASAP7_75t_R`` on every port that reaches a gate, a flop
+or a lane pin directly (399 ports), as the lane's flow does, and the top was laid out again from there.
+The figures of section Results are from that new layout, and the slack table above from the one before
+it. The run's last checks were still going when the new database and GDS replaced the old ones, so they
+may have read either. The new layout has not been through a whole run.
+
+What failed or went unchecked
+-----------------------------
+
+- ``structure`` failed on the 67 lockup latches, the 208 reserved bank request bits that are driven 0 and
+  46 unread inputs (reserved operation bits, AXI4-Lite protection, write data and strobes outside byte 0).
+  They are now listed under ``[[allow]]``, and ``--only structure`` passed (7 of 7).
+- ``equiv`` and ``rtl`` failed because each lane's scan inputs now come from a lockup latch, not from the
+  top's ``scan_in`` port, so the 64 lane inputs differed. The lanes read nothing from them while
+  ``scan_en`` is low, and ``[[inserted]]`` now holds them at 0: ``--only equiv`` passed (6 of 6) and
+  ``--only rtl,structure`` passed (6 of 6 and 7 of 7).
+- ``crossings`` fails in func, capture and bist. Entries for the two-flop synchronizers between ``tck`` and
+  ``clk`` and for the reset synchronizers pass, but 380 crossings stay unlisted in func and bist and 453 in
+  capture: raw resets reaching registers behind their synchronizers, ``trst_n`` at the TAP's flops, and the
+  BIST status words entering the TAP's shift registers. Their schemes belong to the design and are left
+  open in ``signoff/pending``.
+- The last global route pass left 21 tracks of overflow on 21 gcell edges, none of them short of a track,
+  and detailed routing closed without a violation. The spine's centre stays the tightest place (96%).
+- The top holds 84,258 cells after routing, against 36,364 after synthesis. Most of the growth is
+  placement buffers on the long lane and strip wires and 9,051 hold buffers. The size check counts the
+  synthesized netlist's logic cells and passed.
+- ``design.json`` changed after the last synthesis (bench entries only, the same RTL files). Synthesis ran
+  again on its new hash and wrote the same netlist, so the floorplan's hash held and the layout stands.
+- A comment in ``flow/vagu/settings.tcl`` was corrected after the last layout run. Its hash now differs,
+  so the next ``make`` lays the top out again from its floorplan.

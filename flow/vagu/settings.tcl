@@ -31,8 +31,8 @@ set strip_growth 1.2
 set strip_utilization 0.55
 set strip_least 10.0
 
-# Units held to their strip by a region during placement. The sequencer and register-file slices stay
-# free, since their paths into the spine and the lanes are short either way.
+# Units held to their strip by a region during the first global placement. The sequencer and register-file
+# slices stay free, because fenced into the west strip their paths to the east lanes grew longer.
 set fenced_units {east north south}
 
 # LANE VIEWS
