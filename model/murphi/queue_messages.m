@@ -50,7 +50,7 @@ var
   bank_ends: operation_count_t;                           -- this bank
   other_bank_ends: operation_count_t;                     -- taken when every other bank has ended
 
--- HELPERS
+-- FUNCTIONS
 
 function tag_in_use(tag: tag_t): boolean;
 begin

@@ -83,7 +83,7 @@ var
   before: array[id_t] of map_t;           -- earlier requests of the same line still in flight
   marker_pending: array[tag_t] of boolean;
 
--- HELPERS
+-- FUNCTIONS
 
 function is_marker(data: data_t): boolean;
 begin
