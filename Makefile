@@ -145,6 +145,7 @@ include ci.mk
 # Both Murphi models of the bank queue; outside CI, a few minutes on 4 threads.
 .PHONY: model
 model:
+	command -v rumur > /dev/null || { apt-get update && apt-get install -y rumur; }
 	$(MAKE) -C model/murphi all
 
 # SIGN-OFF
