@@ -71,8 +71,9 @@ Open points:
 - Several lane inputs (`seq_valid`, `xbar_valid`, `vrf_valid`, `tlb_rsp_valid`, credits, `cfg_flush`) pass
   the synchronous reset's AND gate before their first register, where the plan allows only a buffer; the
   layout puts a buffer on each port and timing passes.
-- Memory BIST on the final netlists through the TAP (`make bist-netlist`) is written, but its build
-  on the full netlists had not finished when these files were written. The top's gatesim of the sign-off command ran
+- Memory BIST on the final netlists through the TAP (`make bist-netlist`): the bench built on both
+  levels' final netlists in 36 minutes in Verilator, and its `mbist` run then reached its 1,200 s time
+  limit with no verdict, which the check counts as a failure. The top's gatesim of the sign-off command ran
   the `mbist` and `mbist_faults` runs on the top's netlist with the lanes as RTL, and they passed.
 - The register files have only a typical timing model, so every path through them, and the IR figures near
   them, are estimates.
