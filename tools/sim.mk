@@ -1,8 +1,10 @@
 # BENCH RUNS IN THE SIMULATOR
 # Every run of both benches in four states, as design.json and designs/vagu_lane.json list them. The clock
-# gate comes from the kit's sequential cells and the register files from their bench models.
+# gate and the reset bypass cells come from the kit's cell models and the register files from their bench
+# models.
 SIM_DIR := build/sim
-SIM_CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+SIM_CELLS := $(addprefix $(FLOW_HOME)/platforms/asap7/verilog/stdcell/,asap7sc7p5t_SEQ_RVT_TT_220101.v \
+	asap7sc7p5t_INVBUF_RVT_TT_201020.v asap7sc7p5t_AO_RVT_TT_201020.v)
 SIM_SECONDS := 600
 SIM_JSON_vagu := design.json
 SIM_JSON_vagu_lane := designs/vagu_lane.json
@@ -24,7 +26,7 @@ sim-vagu sim-vagu_lane: sim-%:
 	while read -r run; do \
 		name=$$(echo "$$run" | tr -d '+' | tr ' ' ','); \
 		log=$(SIM_DIR)/$*/$$name.log; \
-		timeout $(SIM_SECONDS) poppy sim -f $(SIM_DIR)/$*/files.f -v $(SIM_CELLS) -nospecify --top $$top --seed 1 \
+		timeout $(SIM_SECONDS) poppy sim -f $(SIM_DIR)/$*/files.f $(addprefix -v ,$(SIM_CELLS)) -nospecify --top $$top --seed 1 \
 			$$run < /dev/null > $$log 2>&1; \
 		if grep -q '^BENCH PASS' $$log && ! grep -q 'BENCH FAIL' $$log; then \
 			echo "PASS $* $$name"; \

@@ -56,6 +56,13 @@ if {[llength $clock_gates]} {
     set_dont_touch $clock_gates
 }
 
+# The reset synchronizers' test bypass stays as written, so that case analysis on test_mode cuts the
+# pin's reset from the logic.
+set reset_bypass [get_cells -hierarchical -filter "full_name =~ *u_bypass*"]
+if {[llength $reset_bypass]} {
+    set_dont_touch $reset_bypass
+}
+
 read_sdc -read_dir /opt/signoff constraints/$level/func.sdc
 
 # SYNTHESIS
