@@ -333,7 +333,8 @@ logic behind them runs.
   manager is reset with it. The datapath runs on with the reset configuration, and it may see one extra
   micro-TLB flush.
 - ``trst_n`` alone sets the TAP to Test-Logic-Reset at once with IDCODE selected, and aborts a BIST run.
-  The controller moves on the first ``tck`` edge after the pin rises. ``tdo`` carries no data outside the
+  It resets the TAP's registers asynchronously, as IEEE 1149.1 allows, and the tester raises it with
+  ``tck`` held low. The controller moves on the first ``tck`` edge after the pin rises. ``tdo`` carries no data outside the
   Shift states. The datapath is untouched unless BIST owned it, in which case it leaves BIST from reset as
   below.
 - While BIST owns the macros the ``clk`` ports behave as during ``rst_n``, and when ownership ends they
@@ -343,7 +344,8 @@ An access offered from the first cycle after a pin rises is held by its valid un
 taken once: an operation or an index at edge 10, an AXI4-Lite address or data at ``aclk`` edge 6, and a TAP
 step at the first ``tck`` edge. A refill response offered then is taken at edge 10 and dropped.
 
-With ``test_mode`` high the pins replace the synchronizers' outputs and the tester controls resets.
+With ``test_mode`` high the pins replace the synchronizers' outputs and the tester controls resets,
+changing a reset pin only while the clocks are stopped.
 
 Lane ports
 ----------

@@ -29,6 +29,24 @@ module vagu_reset_sync (
         plain_stage2 <= plain_stage1;
     end
 
-    assign rst_n_out = test_mode ? rst_n_in : plain_stage2;
+    // TEST BYPASS
+    // In test mode the pin's reset passes around the synchronizer. The selection is built from library
+    // cells that synthesis keeps, an inverter and an AND-OR: left to itself, synthesis had written it in
+    // consensus form, whose third term joins the pin's reset to the output even with test_mode held
+    // low, so that the raw reset reached the logic in functional mode.
+    wire test_mode_n;
+
+    INVx1_ASAP7_75t_R u_bypass_select_n (
+        .A (test_mode),
+        .Y (test_mode_n)
+    );
+
+    AO22x1_ASAP7_75t_R u_bypass (
+        .A1 (test_mode),
+        .A2 (rst_n_in),
+        .B1 (test_mode_n),
+        .B2 (plain_stage2),
+        .Y  (rst_n_out)
+    );
 
 endmodule

@@ -210,6 +210,32 @@ to = ["u_axi_reset_sync.async_stage1", "u_axi_reset_sync.async_stage2"]
 modes = ["func", "bist"]
 reason = "asserted at the pin without regard to aclk, released through the reset synchronizer"
 
+[[crossing]]
+scheme = "reset"
+from = ["trst_n"]
+to = ["u_trst_sync.async_stage1", "u_trst_sync.async_stage2"]
+modes = ["func", "bist"]
+reason = "the test reset reaches the BIST controller in the clk domain only through its reset synchronizer, asserted at the pin and released on clk"
+
+[[crossing]]
+scheme = "other"
+from = ["trst_n"]
+to = ["u_tap.*"]
+modes = ["func", "bist"]
+reason = "IEEE 1149.1 TRST: the pin resets the TAP controller and its registers asynchronously, and the tester releases it with tck held low, so the release meets no tck edge (doc/interface.rst, test access port)"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_mbist_ctrl.status", "u_mbist_ctrl.diag_addr"]
+to = ["u_tap.status_shift", "u_tap.diag_shift"]
+reason = "BIST status and the failing address are held in clk registers while a run is done; the TAP captures them only when done_all, through its two-flop synchronizer into tck, is high and the settle count is out"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "axi_rst_n", "trst_n"]
+modes = ["capture"]
+reason = "in scan capture test_mode passes each pin reset around its synchronizer so that the tester controls reset directly; the tester changes a reset only while the clocks are stopped"
+
 # SCAN
 
 [[inserted]]
