@@ -77,6 +77,14 @@ set width [expr {$west + $east + 4 * $lane_width + 3 * $channel}]
 set height [expr {$north + $south + 2 * $lane_height + $spine}]
 set width [expr {ceil($width / $site_width - 1e-6) * $site_width}]
 set height [expr {ceil($height / $row_height - 1e-6) * $row_height}]
+lassign $frozen_die frozen_width frozen_height
+if {$width > $frozen_width + 1e-6 || $height > $frozen_height + 1e-6} {
+    error [format "the strips need a die of %.3f x %.3f um, larger than the frozen %.3f x %.3f um" \
+        $width $height $frozen_width $frozen_height]
+}
+puts [format "strips need %.3f x %.3f um; die held at the frozen %.3f x %.3f um" $width $height $frozen_width $frozen_height]
+set width $frozen_width
+set height $frozen_height
 initialize_floorplan -die_area [list 0 0 $width $height] -core_area [list 0 0 $width $height] -site $site
 source $platform/openRoad/make_tracks.tcl
 set_routing_layers -signal $routing_layers -clock $clock_layers
@@ -84,15 +92,24 @@ set_routing_layers -signal $routing_layers -clock $clock_layers
 # LANES
 # Lanes 0 to 3 form the north row, unturned, so the spine edge of the master faces south. Lanes 4
 # to 7 form the south row, mirrored, spine edge north. Lane n and lane n+4 share a column. Each row
-# of lanes starts on a row boundary, and place_macro moves each lane onto the tracks of its edge pins.
+# of lanes starts on a row boundary. A lane's edge pins stand on the M5 tracks, so each column starts
+# on that pitch: the first at or beyond the west strip, each next one at or below one channel from the
+# lane before it, so that no channel is wider than the plan's.
 set south_row [expr {round($south / $row_height) * $row_height}]
 set north_row [expr {round(($height - $north - $lane_height) / $row_height) * $row_height}]
 set spine_bottom [expr {$south_row + $lane_height}]
 set spine_top $north_row
+set lane_pitch_x [ord::dbu_to_microns [[[ord::get_db_tech] findLayer M5] getPitch]]
+set column_x [list [expr {ceil($west / $lane_pitch_x - 1e-6) * $lane_pitch_x}]]
+for {set column 1} {$column < 4} {incr column} {
+    set next [expr {[lindex $column_x end] + $lane_width + $channel}]
+    lappend column_x [expr {floor($next / $lane_pitch_x + 1e-6) * $lane_pitch_x}]
+}
+set east [expr {$width - [lindex $column_x end] - $lane_width}]
 foreach lane $lanes {
     regexp {(\d+)$} $lane -> number
     set column [expr {$number % 4}]
-    set x [expr {$west + $column * ($lane_width + $channel)}]
+    set x [lindex $column_x $column]
     if {$number < 4} {
         place_macro -macro_name $lane -location [list $x $north_row] -orientation R0
     } else {
@@ -174,7 +191,7 @@ for {set column 0} {$column < 4} {incr column} {
     foreach lane [list $column [expr {$column + 4}]] {
         set port [concat $port [bits scan_in [expr {8 * $lane}] [expr {8 * $lane + 7}]] [bits scan_out [expr {8 * $lane}] [expr {8 * $lane + 7}]]]
     }
-    set left [expr {$west + $column * ($lane_width + $channel) + 20}]
+    set left [expr {[lindex $column_x $column] + 20}]
     set right [expr {$left + $lane_width - 40}]
     set_io_pin_constraint -pin_names $port -region bottom:$left-$right
 }

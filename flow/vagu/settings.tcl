@@ -13,6 +13,10 @@ set tap_distance 25
 set lane_halo 1.0
 set aspect_goal 2.0
 
+# The die outline declared at RTL freeze, in um. The strips are still sized from the netlist, and the
+# floorplan stops if they no longer fit; the east strip takes what the outline leaves over.
+set frozen_die {472.122 236.250}
+
 # Wires that cross each strip at its busiest cut, as counted from the spine and strip buses in the
 # specification, and the wires a micron that M4 and M6 (or M5 and M7) carry together after derating.
 set strip_wires {north 609 south 420 west 264 east 356}
