@@ -3,7 +3,7 @@ import re
 OUTPUT_PINS = {"Y", "Q", "QN", "GCLK", "H", "L", "CON", "SN", "rdata_out"}
 SCAN_FLOP = re.compile(r"^SDF[HL]x")
 BUFFER = re.compile(r"^(BUF|HB\d)")
-INVERTER = re.compile(r"^INV")
+INVERTER = re.compile(r"^(INV|CKINV)")
 LATCH = re.compile(r"^(DLL|DHL)x")
 PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 KIT_CELL = re.compile(r"_ASAP7_75t_(R|L|SL)$")
