@@ -1,12 +1,15 @@
 BIST := build/bist
 BIST_THREADS := 4
 
-# The bench's memory BIST runs with the dut built from the final netlists of both levels.
+# The bench's memory BIST runs with the dut built from the final netlists of both levels. The cells are
+# functional models that Yosys makes from the typical Liberty files, without timing, and the lane stays a
+# module, so the macro paths that the bench's fault plusargs name are unchanged.
 .PHONY: bist-netlist bist-netlist-bad bist-netlist-build
 
-# The build is skipped while both netlists are those it was made from. A missing netlist fails it.
-bist-netlist-build: $(CELL_MODELS)
-	@python3 scripts/bist_netlist.py build --work $(BIST)/netlist --threads $(BIST_THREADS) $(CELL_MODELS)
+# The build is skipped while both netlists are those it was made from. A missing netlist or a cell without
+# a model fails it.
+bist-netlist-build:
+	@python3 scripts/bist_netlist.py build --work $(BIST)/netlist --threads $(BIST_THREADS)
 
 bist-netlist: bist-netlist-build
 	@status=0; \

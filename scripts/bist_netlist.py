@@ -45,16 +45,60 @@ def bench_runs():
     return design, runs
 
 
+# CELL MODELS
+# Functional models come from the kit's Liberty at the typical corner, so the bench runs without cell timing.
+LIBERTY_FAMILIES = ["AO", "INVBUF", "OA", "SEQ", "SIMPLE"]
+LIBERTY_FLAVOURS = ["RVT", "LVT", "SLVT"]
+CELL_NAME = r"[A-Za-z0-9]+_ASAP7_75t_(?:R|L|SL)"
+
+# The Liberty clock gates carry a state table that Yosys does not read, so they get this model.
+CLOCK_GATE = """module %s (GCLK, CLK, ENA, SE);
+  output GCLK;
+  input CLK;
+  input ENA;
+  input SE;
+  reg enable;
+  always @*
+    if (!CLK)
+      enable = ENA | SE;
+  assign GCLK = CLK & enable;
+endmodule
+"""
+
+
+def liberty_files():
+    home = os.environ.get("FLOW_HOME")
+    if not home:
+        fail("FLOW_HOME is not set, so the kit's Liberty files cannot be found")
+    folder = os.path.join(home, "platforms", "asap7", "lib", "NLDM")
+    files = []
+    for family in LIBERTY_FAMILIES:
+        for flavour in LIBERTY_FLAVOURS:
+            found = sorted(glob.glob(os.path.join(folder, "asap7sc7p5t_%s_%s_TT_nldm_*.lib*" % (family, flavour))))
+            if len(found) != 1:
+                fail("expected one %s %s typical Liberty file in %s, found %d" % (family, flavour, folder, len(found)))
+            files.append(found[0])
+    return files
+
+
+def cell_types(path):
+    with open(path) as handle:
+        return set(re.findall(r"^\s*(%s)\s+\\?\S+\s*\(" % CELL_NAME, handle.read(), re.MULTILINE))
+
+
 # BUILD
 # The final netlists are copied first, because a sign-off run empties its folder when it starts.
 def build(arguments):
-    top = first_present(TOP_NETLISTS, "vagu")
-    lane = first_present(LANE_NETLISTS, "vagu_lane")
+    top = first_present(arguments.top_netlist, "vagu")
+    lane = first_present(arguments.lane_netlist, "vagu_lane")
+    libraries = liberty_files()
     record_path = os.path.join(arguments.work, "sources.json")
     binary = os.path.join(arguments.work, "obj", "bench")
+    record = {"top": top, "lane": lane, "top_sha256": digest(top), "lane_sha256": digest(lane),
+              "cells": "functional from Liberty", "liberty": libraries}
     if os.path.isfile(record_path) and os.path.isfile(binary):
         old = json.load(open(record_path))
-        if (old["top"], old["lane"], old["top_sha256"], old["lane_sha256"]) == (top, lane, digest(top), digest(lane)):
+        if all(old.get(key) == value for key, value in record.items()):
             print("bench on %s and %s is up to date" % (top, lane))
             return
     netlists = os.path.join(arguments.work, "netlist")
@@ -72,22 +116,57 @@ def build(arguments):
         fail("%s holds %d lane instances, expected 8" % (top, len(instances)))
     if re.search(r"^\s*module\s+vagu_lane\b", text, re.MULTILINE):
         fail("%s defines vagu_lane itself, so the lane netlist would not be bound" % top)
+    record["top_sha256"] = digest(copies[0])
+    record["lane_sha256"] = digest(copies[1])
+    record["lane_instances"] = instances
 
+    # clock gates
+    used = cell_types(copies[0]) | cell_types(copies[1])
+    gates = sorted(name for name in used if name.startswith("ICG"))
+    gate_models = os.path.join(arguments.work, "clock_gates.v")
+    with open(gate_models, "w") as handle:
+        handle.write("".join(CLOCK_GATE % name for name in gates))
+
+    # cell models
+    # Each cell stays a small module that Verilator inlines, which builds faster than a netlist that
+    # Yosys has flattened into single gates. The lane stays a module, so the bench's macro paths are unchanged.
+    cells = os.path.join(arguments.work, "cells.v")
+    script = ["read_liberty -ignore_miss_func %s" % path for path in libraries]
+    script += ["read_verilog -overwrite %s" % gate_models,
+               "opt_expr",
+               "opt_merge",
+               "opt_clean -purge",
+               "write_verilog -noattr %s" % cells]
+    with open(os.path.join(arguments.work, "cells.ys"), "w") as handle:
+        handle.write("\n".join(script) + "\n")
+    cells_log = os.path.join(arguments.work, "cells.log")
+    with open(cells_log, "w") as log:
+        status = subprocess.call(["yosys", "-q", "-l", cells_log, "-s", os.path.join(arguments.work, "cells.ys")],
+                                 stdout=subprocess.DEVNULL, stderr=log)
+    if status != 0 or not os.path.isfile(cells):
+        fail("Yosys made no cell models (exit %d, %s)" % (status, cells_log))
+    with open(cells) as handle:
+        modelled = set(re.findall(r"^module\s+\\?(\S+?)\s*\(", handle.read(), re.MULTILINE))
+    missing = sorted(used - modelled)
+    if missing:
+        fail("no functional model of cell %s" % ", ".join(missing))
+    print("made functional models of the %d cell types in %s and %s" % (len(used), top, lane))
+
+    # VERILATE
     design, _ = bench_runs()
     bench = [path for pattern in design["bench"]["files"] for path in sorted(glob.glob(pattern))]
-    files = arguments.cells + copies + sorted(glob.glob("tb/models/*.v")) + bench
+    files = [cells] + copies + sorted(glob.glob("tb/models/*.v")) + bench
     with open(os.path.join(arguments.work, "files.f"), "w") as handle:
         handle.write("\n".join(files) + "\n")
-    record = {"top": top, "lane": lane, "top_sha256": digest(copies[0]), "lane_sha256": digest(copies[1]),
-              "lane_instances": instances}
     with open(record_path + ".new", "w") as handle:
         json.dump(record, handle, indent=1)
 
     # Every register and memory word starts at a random value, since the bench judges outputs only after reset.
+    # Sixteen compile units keep the four compile jobs evenly loaded, where one per job left a long tail.
     command = ["verilator", "--binary", "--timing", "--timescale", "1ns/1ps", "-Wno-fatal", "-Wno-lint",
-               "-Wno-style", "-Wno-UNOPTFLAT", "-Wno-MODDUP", "-Wno-TIMESCALEMOD", "-DFUNCTIONAL", "-DUNIT_DELAY=",
+               "-Wno-style", "-Wno-UNOPTFLAT", "-Wno-MODDUP", "-Wno-TIMESCALEMOD",
                "--x-initial", "unique", "--x-assign", "unique", "-j", str(arguments.threads),
-               "--output-split", "20000", "--output-split-cfuncs", "1000", "-CFLAGS", "-O1",
+               "--output-split", "20000", "--output-split-cfuncs", "1000", "--output-groups", "16", "-CFLAGS", "-O1",
                "--Mdir", os.path.join(arguments.work, "obj"), "--top-module", design["bench"]["top"],
                "-o", "bench", "-f", os.path.join(arguments.work, "files.f")]
     start = time.time()
@@ -95,7 +174,11 @@ def build(arguments):
         log.write(" ".join(command) + "\n")
         log.flush()
         status = subprocess.call(command, stdout=log, stderr=subprocess.STDOUT)
-    if status != 0:
+    text = open(os.path.join(arguments.work, "build.log"), errors="replace").read()
+    missing = sorted(set(re.findall(r"Cannot find file containing module: '(\S+)'", text)))
+    if missing:
+        fail("no model of module %s (%s)" % (", ".join(missing), os.path.join(arguments.work, "build.log")))
+    if status != 0 or not os.path.isfile(binary):
         fail("the bench did not build on the netlists (exit %d, %s)" % (status, os.path.join(arguments.work, "build.log")))
     os.replace(record_path + ".new", record_path)
     print("built the bench on %s and %s (8 lanes) in %.0f s" % (top, lane, time.time() - start))
@@ -149,7 +232,8 @@ def main():
     building = commands.add_parser("build")
     building.add_argument("--work", required=True)
     building.add_argument("--threads", type=int, default=4)
-    building.add_argument("cells", nargs="+")
+    building.add_argument("--top-netlist", action="append", default=None)
+    building.add_argument("--lane-netlist", action="append", default=None)
     running = commands.add_parser("run")
     running.add_argument("--work", required=True)
     running.add_argument("--test", required=True)
@@ -158,6 +242,9 @@ def main():
     running.add_argument("--seconds", type=int, default=1200)
     running.add_argument("--plusarg", action="append", default=[])
     arguments = parser.parse_args()
+    if arguments.command == "build":
+        arguments.top_netlist = arguments.top_netlist or TOP_NETLISTS
+        arguments.lane_netlist = arguments.lane_netlist or LANE_NETLISTS
     {"build": build, "run": run}[arguments.command](arguments)
 
 
