@@ -156,4 +156,10 @@ signoff:
 	$(MAKE) signoff-lane
 	$(MAKE) signoff-top
 	$(MAKE) measure
-	$(MAKE) scan-shift-lane scan-shift-top netlist-report-lane xcheck-lane xcheck-top bist-netlist
+	$(MAKE) scan-shift-lane scan-shift-top netlist-report-lane netlist-report-top xcheck-lane xcheck-top \
+		bist-netlist $(FINAL_NETLISTS)
+
+# The lane's final netlist is the one its views were written with.
+FINAL_NETLISTS := SCAN_LANE_NETLIST=build/vagu_lane/views/vagu_lane.v SCAN_TOP_NETLIST=build/vagu/final/final.v \
+	SCAN_TOP_LANE_NETLIST=build/vagu_lane/views/vagu_lane.v XCHECK_LANE_NETLISTS=build/vagu_lane/views/vagu_lane.v \
+	XCHECK_TOP_NETLIST=build/vagu/final/final.v XCHECK_TOP_LANE_NETLIST=build/vagu_lane/views/vagu_lane.v
