@@ -4,10 +4,10 @@ VAGU design review
 Before design work the plan was reviewed by engineers who had no part in it, with only the requirements and
 the plan in hand. Each finding below was shown with a failing case. A second review of the plan as fixed
 found cases S1 to S6, and a review of the changed plan found T1 to T14. The queue's model check found
-M1, M2 (the same case as P2), P1 and P3 before the queue RTL was written, and the top testbench found
-B1. The tests named are the runs of the top testbench (``+test=`` workload, stream, conflicts,
-backtoback, faults, flush, resets, mbist, axi, random) and of the lane testbench (elements, refill, queue,
-merges, race, bist).
+M1, M2 (the same case as P2), P1 and P3 before the queue RTL was written, the top testbench found
+B1, and the top's first whole sign-off run found C1 after RTL freeze. The tests named are the runs of the
+top testbench (``+test=`` workload, stream, conflicts, backtoback, faults, flush, resets, mbist, axi,
+random) and of the lane testbench (elements, refill, queue, merges, race, bist).
 
 .. csv-table::
    :header: id, failing case, severity, fix or reason for none, covered by
@@ -49,3 +49,4 @@ merges, race, bist).
    P1, "Three requests of one key in consecutive cycles with bank credits held: the second misses the first, which is still in the write stage, and allocates, and the third merges into the first.", high, "Write-stage bypass compared with the input register, ahead of the shadow entries (D1).", "queue model check, lane ``race`` and ``queue``. The directed case (N requests back to back give one entry and N-1 ``stat_merge`` pulses) is not yet in the lane testbench."
    P3, "On an empty queue R1 and R2 of one key arrive in consecutive cycles. R1 is written and chosen for issue together, R2 matches it through the bypass, and R2's merge would write the entry in the cycle it is read.", high, "The re-check refuses the merge and R2 allocates entry 1. Two entries leave, five and seven cycles after R1 enters, with no merge.", "queue model check, lane ``counterexamples`` (two requests of one key back to back on an empty queue, each element once)"
    B1, "``tlb_rsp_ready`` stayed high at edge 4, where the refill arbiter resets, so a response offered then was taken and lost. In the simulator every top run failed on it at power-up, from unknown values.", medium, "The arbiter's ready register takes the same port hold as the operation and index ports and closes at edge 3.", "``resets``, ``flush``, every top run in the simulator (``runs/function.rst``)"
+   C1, "Synthesis wrote each reset synchronizer's ``test_mode`` multiplexer in consensus form, whose third term joins the pin's reset to the output with ``test_mode`` low. In functional mode ``rst_n``, ``axi_rst_n`` and ``trst_n`` reached about 300 registers past their synchronizers.", medium, "The bypass is an inverter and an AND-OR from the library, which synthesis keeps, so that case analysis on ``test_mode`` cuts the pin.", "clock-domain crossing check of the top's sign-off run, every top run in the simulator"

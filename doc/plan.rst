@@ -342,7 +342,9 @@ Resets
 ``rst_n`` and ``axi_rst_n`` each pass a synchronizer of two asynchronous-reset stages and two plain stages.
 The plain stages make the assertion synchronous too, because the logic behind them uses synchronous reset
 (ASAP7's scan flops have no asynchronous reset) and an asynchronous edge there would break its timing.
-``test_mode`` selects the raw pin so that the tester controls resets. ``trst_n`` resets the TAP controller
+``test_mode`` selects the raw pin so that the tester controls resets. That selection is an inverter and an
+AND-OR instantiated from the library, so that no path from the pin survives with ``test_mode`` low (C1 in
+the design review). ``trst_n`` resets the TAP controller
 and instruction register directly and reaches ``clk`` through a third synchronizer.
 
 With ``test_mode`` low the synchronizer's output falls after the 2nd rising edge once the pin falls and
