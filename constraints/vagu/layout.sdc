@@ -3,3 +3,7 @@
 # in every mode.
 source constraints/vagu/func.sdc
 unset_case_analysis [get_ports scan_en]
+
+# test_mode is free as well, so that repair sees each pin reset through its synchronizer's test bypass
+# against the reset's bound, as capture and shift time it.
+unset_case_analysis [get_ports test_mode]
