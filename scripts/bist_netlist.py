@@ -50,6 +50,7 @@ def bench_runs():
 LIBERTY_FAMILIES = ["AO", "INVBUF", "OA", "SEQ", "SIMPLE"]
 LIBERTY_FLAVOURS = ["RVT", "LVT", "SLVT"]
 CELL_NAME = r"[A-Za-z0-9]+_ASAP7_75t_(?:R|L|SL)"
+PHYSICAL = re.compile(r"^\s*(FILLER|FILLERxp5|DECAPx\d+|TAPCELL)_ASAP7_75t_\w+\s+\S+\s*\(\s*\)\s*;\s*$")
 
 # The Liberty clock gates carry a state table that Yosys does not read, so they get this model.
 CLOCK_GATE = """module %s (GCLK, CLK, ENA, SE);
@@ -104,10 +105,18 @@ def build(arguments):
     netlists = os.path.join(arguments.work, "netlist")
     shutil.rmtree(arguments.work, ignore_errors=True)
     os.makedirs(netlists)
+    # Fill, decap and tap instances carry no signal, and the flow's netlists hold a million and a half.
     copies = []
     for source, name in ((top, "vagu.v"), (lane, "vagu_lane.v")):
         copy = os.path.join(netlists, name)
-        shutil.copyfile(source, copy)
+        dropped = 0
+        with open(source) as reader, open(copy, "w") as writer:
+            for line in reader:
+                if PHYSICAL.match(line):
+                    dropped += 1
+                    continue
+                writer.write(line)
+        print("%s: %d physical-only instances left out" % (source, dropped))
         copies.append(copy)
     with open(copies[0]) as handle:
         text = handle.read()
@@ -116,8 +125,6 @@ def build(arguments):
         fail("%s holds %d lane instances, expected 8" % (top, len(instances)))
     if re.search(r"^\s*module\s+vagu_lane\b", text, re.MULTILINE):
         fail("%s defines vagu_lane itself, so the lane netlist would not be bound" % top)
-    record["top_sha256"] = digest(copies[0])
-    record["lane_sha256"] = digest(copies[1])
     record["lane_instances"] = instances
 
     # clock gates
