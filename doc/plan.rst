@@ -688,12 +688,13 @@ figure                                 at 1.0 times                  limit   sou
 =====================================  ============================  ======  ===========================
 lane, gather stream, 27.9 mW           0.49% VDD, 0.52% VSS          0.6%    ``runs/vagu_lane_route.rst``
 lane, 1.25 times the gather stream     0.65%                         0.75%   ``runs/vagu_lane_route.rst``
-top                                    not yet measured              1.8%
+top, bumps as sources                  6.10% VDD, 4.95% VSS          1.8%    ``runs/vagu_route.rst``
 =====================================  ============================  ======  ===========================
 
 Both lane peaks sit at the index buffer and at the register files' clock buffer beside it, whose current
-does not depend on the traffic. The top's drop and power, and the sum of both levels' drops, are not yet
-measured, because the top has no sign-off report yet.
+does not depend on the traffic. The top misses its share: its worst points are the lanes' supply
+terminals, where each lane's 27.9 mW enters from the M7 straps, so the grid over the lanes needs more
+metal. The sum of both levels' drops is not yet computed.
 
 Lane port budgets
 -----------------

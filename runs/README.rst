@@ -82,10 +82,40 @@ without its macros or lanes.
      - ``vagu_route.rst``
    * - flat, top and lanes
      - both
-     - timing of the final netlists
+     - timing of the netlists of the layout before port buffers
      - +43.4
      - 0
      - +7.2
+     - 
+     - 
+     - 
+     - ``vagu_route.rst``, ``make measure``
+   * - routed, reset bypass fix C1 and channels of 11.97 um
+     - top
+     - GDS, whole sign-off run C stopped after 1 h 41 min
+     - +48.5
+     - 0
+     - +2.8
+     - 110 tracks, none short
+     - 0 (router)
+     - 
+     - ``vagu_route.rst``, ``vagu_signoff.txt`` (capture and shift -77.4 ps at SS on ``rst_n``)
+   * - routed, ``test_mode`` free in layout
+     - top
+     - GDS, partial sign-off runs
+     - +54.3
+     - 0
+     - +4.8
+     - 108 tracks, none short
+     - 0 (router)
+     - 
+     - ``vagu_route.rst``, ``vagu_signoff.txt`` (sign-off slack +52.4 and +4.8)
+   * - flat, top and lanes, final layout
+     - both
+     - timing of the final netlists with sign-off parasitics
+     - +47.9
+     - 0
+     - +3.7
      - 
      - 
      - 

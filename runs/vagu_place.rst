@@ -5,6 +5,10 @@ We took the top ``vagu`` through synthesis, floorplan, power grid and placement 
 The run was made to count the top's cells against the plan and to judge the width of the spine
 (design review R11).
 
+``make pictures-top`` remakes the placement pictures and the path excerpt from the newest placement. Those
+in this folder now show the layout of ``vagu_route.rst`` (44 um spine, 12 um channels), not this first
+one, whose figures stand in the text below.
+
 What ran
 --------
 

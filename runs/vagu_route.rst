@@ -2,11 +2,11 @@ Top from placement to a routed GDS
 ==================================
 
 We took the top ``vagu`` from its first placement to a routed, filled database and a GDS with the eight
-lanes merged in. The sign-off command ran once in whole, on the layout just before port buffers were
-added (section Sign-off). The lanes stood as the lane's own final views
-(abstract, netlist, parasitics, slow, typical and fast timing models, GDS) from its routed database, whose
-own sign-off run had passed. The top's RTL changed twice during these runs, and synthesis and every later
-stage ran again each time.
+lanes merged in. The lanes stood as the lane's own final views (abstract, netlist, parasitics, slow,
+typical and fast timing models, GDS) from its routed database, whose own sign-off run had passed. The
+sign-off command first ran in whole on the layout before port buffers were added, and again on the
+layout described here, after the reset bypass fix (C1 in the design review) and the channel fix (section
+Sign-off). Each RTL change ran synthesis and every later stage again.
 
 What ran
 --------
@@ -17,9 +17,10 @@ What ran
 - The GDS merge of the top's DEF with the kit's cells and the lane's GDS (KLayout).
 - Flat timing of the top and all eight lanes as one netlist, with each level's parasitics, at the slow and
   fast corners (``make flat-top``).
-- The scan shift simulation through all 64 chains and the chain report, on the stitched top netlist and
-  the lane's stitched netlist.
-- The early sign-off run on the synthesized netlist and on the placed DEF, and one whole sign-off run.
+- The scan shift simulation through all 64 chains, the chain report and the reset check, on the top's
+  routed netlist with the lane's final netlist.
+- Memory BIST through the TAP on both levels' final netlists (``make bist-netlist``).
+- The early sign-off run on the synthesized netlist and on the placed DEF, and two whole sign-off runs.
 
 Floorplan
 ---------
@@ -70,7 +71,13 @@ cones, and counts each flop as its scan twin and 20% more for repair and the tre
 
 The lanes (84.94 x 76.95 um) and the spine set the height. The east and west strips share what the width
 lacks of 2:1, which leaves the bank and register-file buses room to turn their corners. The die is
-472.12 x 236.25 um, 2.00:1.
+472.12 x 236.25 um, 2.00:1, and is now held at that outline, declared at RTL freeze: the floorplan stops
+if the strips need more. After the reset bypass fix they needed 472.07 um, and the east strip takes the
+rest (54.20 um).
+
+The lane columns start on the M5 track pitch (48 nm) of the lanes' edge pins. The first layouts rounded
+each column up, which left three channels 12.018 um wide. Each column now starts at or below one channel
+from the lane before it, and the channels are 11.970 um (``make measure-floorplan``).
 
 The first route of this floorplan, with the plan's 36 um spine and 10 um channels, overflowed at the
 spine's centre (x 200 to 240 um), where the coalescer and crossbar meet every lane's request and crossbar
@@ -138,9 +145,13 @@ the 3 changes from ``aclk`` to ``clk``: 67 latches.
 
 ::
 
-   SCAN SHIFT PASS vagu: 64 chains of 789 to 791 flops, balance 0.25% (limit 5%), 791 to 797 inversions a
-   chain (234 from inverters, the rest from flops' QN)
-   NETLIST REPORT PASS vagu: 64 chains of 789 to 791 flops, balance 0.25%, SLVT 2.3% of 152483 cells
+   SCAN SHIFT PASS vagu: 64 chains of 789 to 791 flops, balance 0.25% (limit 5%), 794 to 835 inversions a
+   chain (708 from inverters, the rest from flops' QN)
+   NETLIST REPORT PASS vagu: 64 chains of 789 to 791 flops, balance 0.25%, SLVT 7.9% of 190974 cells
+
+Both lines are from the top's routed netlist with the lane's final netlist, top and lane cells counted
+together. Timing repair had put a ``CKINVDCx20_ASAP7_75t_L`` on one segment's way to its lane, where the
+trace first stopped; it now follows clock inverters as inverters.
 
 Layout times the functional clock with ``scan_en`` free (``constraints/vagu/layout.sdc``), so repair buffers
 the enable's net and pads the shift paths' hold.
@@ -173,19 +184,18 @@ unit in the same way.
      - insertion, latest (ps)
      - skew (ps)
    * - slow
-     - 446.8
-     - 441.8
-     - 467.3
-     - 31.6
+     - 429.0
+     - 429.0
+     - 453.0
+     - 36.5
    * - fast
-     - 301.7
-     - 296.6
-     - 327.1
-     - 36.2
+     - 291.3
+     - 288.0
+     - 305.8
+     - 26.5
 
-The insertion is 17 ps over the 450 ps target and under the 590 ps limit, and the skew is inside the 60 ps
-target. With a trunk buffer every 50 um the balance target, the latest column's mean arrival, was 514 to
-544 ps; every 90 um it is 478 ps.
+These are from ``make flat-top`` on the final layout. The insertion is 3 ps over the 450 ps target and
+under the 590 ps limit, and the skew is inside the 60 ps target. With a trunk buffer every 50 um it had been 514 to 544 ps on an earlier layout.
 
 Results
 -------
@@ -199,38 +209,48 @@ Results
      - setup fast
      - hold fast
    * - tree, before repair
-     - -78.0
-     - -58.7
-     - +149.3
-     - -58.1
+     - -77.8
+     - -52.1
+     - +144.7
+     - -51.3
    * - tree, after repair
-     - +27.6
-     - +22.9
-     - +191.2
-     - +5.0
+     - +25.8
+     - +23.8
+     - +187.2
+     - +5.5
    * - global route, before repair
-     - -65.0
-     - +12.1
-     - +189.0
-     - -25.6
+     - -4.2
+     - +18.1
+     - +201.1
+     - -4.2
    * - global route, after repair
-     - +39.1
-     - +27.9
-     - +191.1
-     - +6.4
+     - +34.9
+     - +28.6
+     - +186.4
+     - +7.2
    * - routed, extracted
-     - +42.9
-     - +22.9
-     - +224.1
-     - +6.1
+     - +54.3
+     - +24.8
+     - +212.6
+     - +4.8
    * - flat, top and lanes
-     - +34.2
-     - +22.9
-     - +215.2
-     - +6.1
+     - +50.4
+     - +24.8
+     - +220.9
+     - +4.8
 
-Every TNS after repair is 0; before repair hold TNS was -29,024 ps at the slow corner and -38,304 ps at the fast one. The ECO stage found nothing to mend: no setup or hold miss and no slew, capacitance
-or fanout violation, so the routed database is the final one.
+``make measure-flat-timing``, with the top's figures and parasitics taken from the partial sign-off run
+of slack below (``MEASURE_TOP_SIGNOFF`` set to its output folder), timed every mode flat at the slow and
+fast corners: worst setup +47.9 ps (func, 4.5 ps under the top's own sign-off figure, at the clock gate
+behind ``bank_ready[4]``) and worst hold +3.7 ps (1.1 ps under, ``tms`` into the TAP). The same run of
+``make measure-clock`` read 485.6 ps insertion and 31.6 ps skew over all ``clk`` flops of both levels.
+
+Layout times the functional mode with ``scan_en`` and ``test_mode`` free. Every TNS after repair is 0;
+before repair hold TNS was -29,035 ps at the slow corner and -33,864 ps at the fast one. The ECO stage
+found nothing to mend: no setup or hold miss and no slew, capacitance or fanout violation, so the routed
+database is the final one. The layout before this one, which held ``test_mode`` at 0, routed at +48.5 ps
+setup and +2.8 ps hold, and its reset pins were 77 ps late through the test bypass in capture and shift
+(section Sign-off).
 
 .. list-table::
    :header-rows: 1
@@ -240,19 +260,19 @@ or fanout violation, so the routed database is the final one.
    * - die
      - 472.12 x 236.25 um (2.00:1)
    * - strips west, east, north, south; spine; channels
-     - 42.23, 54.11, 22.68, 15.66 um; 44 um; 12 um
+     - 42.23, 54.20, 22.68, 15.66 um; 44 um; 11.97 um
    * - top cells after synthesis
-     - 36,364 (15,376 registers)
+     - 35,759 (15,376 registers)
    * - top cells routed (taps and fillers left out)
-     - 84,258, of them 9,051 hold buffers, 1,644 clock buffers and 399 port buffers, 12.8% SLVT; 11,776 um2
+     - 81,998, of them 6,929 hold buffers, 1,603 clock buffers and 381 port buffers, 12.6% SLVT
    * - global route overflow
-     - 21 tracks on 21 gcell edges after the last pass, none short of tracks; tightest area 96%
+     - 108 tracks on 108 gcell edges after the last pass, none short of tracks
    * - detailed route violations
-     - 0 (router's checker), wire 949 mm on M2 to M7
+     - 0 (router's checker), wire 928 mm on M2 to M7
    * - scan chains
      - 64, 789 to 791 flops, 67 lockup latches
-   * - run time, synthesis to GDS
-     - about 6 minutes (placement 54 s, tree 72 s, routing 53 s), peak 3.2 GB
+   * - run time, floorplan to GDS
+     - 5 minutes 10 s (8 threads), peak 3.1 GB at routing
 
 Sign-off
 --------
@@ -262,86 +282,76 @@ with the port entries added to ``signoff/vagu.toml``: the scan ports at 0.273 ns
 3.0 ns in shift, the TAP ports at 10 ns, a driver for the clocks and resets, and the functional budgets
 repeated for shift. The lane's own whole run had passed before the top's, on the GDS that the top merges.
 
-One whole run then went over the routed GDS as it stood before the port buffers. The slack figures below are the worst of the run's timing
-reports (extracted parasitics, one mode and corner a session).
+The command then ran in whole three times on the top. None reached a verdict, and the final layout has
+been through its checks only in parts. The excerpts are in ``vagu_signoff.txt``.
 
-.. list-table:: Worst slack in the sign-off run's reports (ps)
+.. list-table::
    :header-rows: 1
 
-   * - mode
-     - setup SS
-     - hold SS
-     - setup TT
-     - hold TT
-     - setup FF
-     - hold FF
-   * - func
-     - +38.3
-     - +27.8
-     - +162.2
-     - +16.5
-     - +220.5
-     - +6.2
-   * - shift
-     - +176.8
-     - +27.8
-     - +394.9
-     - +16.5
-     - +515.9
-     - +5.7
-   * - capture
-     - +38.3
-     - +27.8
-     - +162.2
-     - +16.5
-     - +220.5
-     - +6.2
-   * - bist
-     - +38.3
-     - +27.8
-     - +162.2
-     - +16.5
-     - +220.5
-     - +6.2
+   * - run
+     - layout
+     - what it found
+     - what followed
+   * - A
+     - before the port buffers
+     - structure, equiv and rtl failed on listings, electrical on 67 unbuffered ports, crossings on 380
+       unlisted crossings in func and bist and 453 in capture; slack, DRC, LVS, power, grid and macros
+       passed; ended without a verdict when its process stopped
+     - listings made, a buffer on every port, the reset bypass rebuilt (C1), crossing schemes written
+   * - B
+     - after C1 and the channel fix
+     - every check up to crossings passed; crossings failed only on three pending rows that no longer
+       failed, and the record check could not pass without ``--record``
+     - stopped after 2 h 5 min, the rows removed, run again as C
+   * - C
+     - the same, ``-j 10 --record``
+     - lock, size, design, structure, bench, coverage, equiv, rtl, gatesim, mutants, LVS, placement,
+       crossings (13 of 13) and DRC passed; the timing reports of capture and shift at SS showed setup
+       -77.4 ps on ``rst_n`` through the reset bypass to the statistics counters, against its 909 ps bound
+     - stopped after 1 h 41 min, with grid, ir, power, macros, routing, the timing checks and record to
+       come, because the layout it read was already superseded by the fix below
 
-The run's checks, in the order they ended (the excerpt is in ``vagu_signoff.txt``). clocks, ir, routing,
-sdc, constrained, exceptions, levels, goals, faults and record had not reported when this record was
-written, so the run has no verdict here:
+Layout had timed the functional mode with ``test_mode`` held at 0, so repair never saw the pin's reset
+through the test bypass, which capture and shift time. ``constraints/vagu/layout.sdc`` now leaves
+``test_mode`` free, and the top was laid out again from its floorplan (the figures of section Results).
+Its bypass paths have +145 ps in the flow.
 
-- passed: lock, size, design, bench, coverage, placement, gatesim, mutants, lvs, drc (231 of 1,152
-  windows, no rule beyond those stock blocks break), power, grid, macros, parasitics, slack (84 of 84),
-  corners.
-- failed: structure, equiv, rtl, crossings and electrical, each described below.
-- not applicable: rebuilt, frozen, antenna (the kit has no antenna rules).
+On that final layout the command ran in parts, each with its own output folder:
 
-``electrical`` failed on 67 ports that met logic with no buffer between (``op_valid``, ``s_axi_araddr``
-and others). Detailed placement now puts a ``BUFx2_ASAP7_75t_R`` on every port that reaches a gate, a flop
-or a lane pin directly (399 ports), as the lane's flow does, and the top was laid out again from there.
-The figures of section Results are from that new layout, and the slack table above from the one before
-it. The run's last checks were still going when the new database and GDS replaced the old ones, so they
-may have read either. The new layout has not been through a whole run.
+- ``--only slack,electrical``: slack passed (84 of 84 items), setup +52.4 ps at SS and hold +4.8 ps at
+  FF in every mode, the reset bypass paths positive in capture and shift. electrical passed 37 of its 38
+  items, and failed only on the row ``vagu:electrical:port_buffers``, still in ``signoff/pending`` for
+  this run: every port now meets a buffer. The row has since been removed.
+- ``--only structure,equiv,rtl,gatesim,lvs,crossings,placement``: all passed (7, 6, 6, 24, 7, 13 and 4
+  items).
+- ``--only grid,ir,power,routing,macros``: grid (7 of 7), macros (7 of 7), power (4 of 4, 245.6 mW with
+  each lane at its own 27.86 mW) and routing (6 of 6) passed. ir failed at 121% drop: ``signoff/vagu.toml``
+  had named no sources, so the command fed each supply at its block pins alone, 8 and 10 short edge pins
+  on M8. ``[power]`` now names the 81 bumps of the plan as sources, where each bump column's M9 strap
+  crosses its row's M8 strap. With them
+  ir still failed: 6.10% drop on VDD (42.7 mV, at lane 5's supply terminal) and 4.95% on VSS (34.7 mV,
+  at lane 3's), against the top's 1.8% share of the 3% budget. The worst points are where the lanes'
+  current enters the top's grid.
+- Outside the command, on the same layout: the scan shift through all 64 chains, the chain report, the
+  reset check and memory BIST through the TAP on both levels' final netlists passed (section Scan and
+  ``make bist-netlist``: mbist in 103 s, 1,549 cycles; mbist_faults in 47 s, fail bits 006008, the three
+  macros with stuck bits).
 
 What failed or went unchecked
 -----------------------------
 
-- ``structure`` failed on the 67 lockup latches, the 208 reserved bank request bits that are driven 0 and
-  46 unread inputs (reserved operation bits, AXI4-Lite protection, write data and strobes outside byte 0).
-  They are now listed under ``[[allow]]``, and ``--only structure`` passed (7 of 7).
-- ``equiv`` and ``rtl`` failed because each lane's scan inputs now come from a lockup latch, not from the
-  top's ``scan_in`` port, so the 64 lane inputs differed. The lanes read nothing from them while
-  ``scan_en`` is low, and ``[[inserted]]`` now holds them at 0: ``--only equiv`` passed (6 of 6) and
-  ``--only rtl,structure`` passed (6 of 6 and 7 of 7).
-- ``crossings`` fails in func, capture and bist. Entries for the two-flop synchronizers between ``tck`` and
-  ``clk`` and for the reset synchronizers pass, but 380 crossings stay unlisted in func and bist and 453 in
-  capture: raw resets reaching registers behind their synchronizers, ``trst_n`` at the TAP's flops, and the
-  BIST status words entering the TAP's shift registers. Their schemes belong to the design and are left
-  open in ``signoff/pending``.
-- The last global route pass left 21 tracks of overflow on 21 gcell edges, none of them short of a track,
-  and detailed routing closed without a violation. The spine's centre stays the tightest place (96%).
-- The top holds 84,258 cells after routing, against 36,364 after synthesis. Most of the growth is
-  placement buffers on the long lane and strip wires and 9,051 hold buffers. The size check counts the
-  synthesized netlist's logic cells and passed.
-- ``design.json`` changed after the last synthesis (bench entries only, the same RTL files). Synthesis ran
-  again on its new hash and wrote the same netlist, so the floorplan's hash held and the layout stands.
-- A comment in ``flow/vagu/settings.tcl`` was corrected after the last layout run. Its hash now differs,
-  so the next ``make`` lays the top out again from its floorplan.
+- No whole run has reached a verdict on the top, so the top is not signed off. On the final layout
+  DRC, clocks, sdc, constrained, exceptions, corners, parasitics, levels, goals, faults and record have
+  not run; DRC passed on run C's layout (231 of 1,152 windows). lock, size, design, bench, coverage and
+  mutants read the sources and the synthesized netlist, the same as in run C, where they passed. The
+  record holds no figures of the top yet.
+- IR drop fails: 6.10% on VDD and 4.95% on VSS at 1.0 times the workload, against the top's 1.8% share.
+  The grid over the lanes (M7 straps 10.8 um apart down to the lanes' M6 pins, M8 and M9 every 50 um) has
+  not been reworked, and ``make measure-ir`` has no sum of both levels, since the partial run of ir
+  carries no power figure.
+- The flow's global route ends with 108 tracks of overflow on 108 gcell edges, none short of a track,
+  and the detailed route with no violation.
+- The top holds 81,998 cells after routing, against 35,759 after synthesis. Most of the growth is
+  placement buffers on the long lane and strip wires and 6,929 hold buffers. The size check counts the
+  synthesized netlist's logic cells and passed in run C.
+- Hold at the fast corner is +4.8 ps, on a scan input.

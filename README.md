@@ -18,16 +18,22 @@ IEEE 1149.1 TAP. The specification is [doc/plan.rst](doc/plan.rst), the ports an
 
 The design is **not signed off**. The lane partition `vagu_lane` passes its whole sign-off run
 (SIGNOFF PASS, every mode at SS, TT and FF, DRC, LVS and IR drop included). The top `vagu` is routed,
-merged to GDS with its eight lanes and timed flat with them without a negative slack. Its one whole sign-off run, on the layout before the last port-buffer fix,
-had given no verdict when these files were written: of what it reported, slack in every mode and corner, bench, gatesim,
-coverage, mutants, placement, LVS, DRC, power, grid and macros passed, and structure, equiv and rtl
-failed on listings that are now made (each rechecked alone), while crossings and electrical stay open.
-Every miss stands in `signoff/pending` with its figure, and the open points are listed below the table.
+merged to GDS with its eight lanes and timed flat with them without a negative slack, but no whole
+sign-off run of it has reached a verdict. The last whole run passed every check that it finished (lock,
+size, design, structure, bench, coverage, equiv, rtl, gatesim, mutants, LVS, placement, crossings, DRC)
+and its timing showed the pin resets 77 ps late through the test bypass in capture and shift. Layout now
+times that bypass. On the layout laid out again from there, partial runs of the command passed slack
+(84 of 84 items, setup +52.4 ps, hold +4.8 ps), electrical, structure, equiv, rtl, gatesim, LVS,
+crossings, placement, grid, macros, power and routing. IR drop failed: 6.10% on VDD and 4.95% on VSS against the top's 1.8% share. The runs are recorded in
+[runs/vagu_route.rst](runs/vagu_route.rst), the excerpts in [runs/vagu_signoff.txt](runs/vagu_signoff.txt).
+Every open item stands in `signoff/pending` or below the table.
 
-The RTL is frozen from this state. The die outline is 472.12 x 236.25 um (111,538 um2, 2.00:1), from the
-routed top of [runs/vagu_route.rst](runs/vagu_route.rst): lanes of 84.94 x 76.95 um sized at 54%
-utilization, strips derived from their wires and cells, a 44 um spine and 12 um channels. From now on an
-RTL change needs a reason from a report, a review or a failing test, named in its commit message.
+The RTL is frozen. The die outline is 472.12 x 236.25 um (111,538 um2, 2.00:1), from the routed top of
+[runs/vagu_route.rst](runs/vagu_route.rst): lanes of 84.94 x 76.95 um sized at 54% utilization, strips
+derived from their wires and cells, a 44 um spine and channels of at most 12 um. The floorplan now holds
+the die at this outline. An RTL change needs a reason from a report, a review or a failing test, named in
+its commit message. One change has followed freeze: the reset synchronizers' test bypass, after the top's
+crossing report (C1 in [doc/design_review.rst](doc/design_review.rst)).
 
 ## Targets and results
 
@@ -37,44 +43,45 @@ the run that made it; the run records are in [runs/](runs/).
 | target | limit | measured | run |
 |---|---|---|---|
 | core clock, all modes | 909 ps | lane: setup +121.3 ps SS, hold +8.8 ps FF, every mode | lane sign-off, `runs/vagu_lane_signoff.txt` |
-| | | top: setup +42.9 ps SS, hold +6.1 ps FF, routed and extracted; every mode positive in the sign-off run's timing | `runs/vagu_route.rst`, `runs/vagu_signoff.txt` |
-| | | flat, top and lanes: setup +34.2 ps, hold +6.1 ps | `runs/vagu_route.rst` |
+| | | top: setup +52.4 ps SS, hold +4.8 ps FF, every mode (sign-off `slack`, 84 of 84, final layout) | `runs/vagu_signoff.txt` |
+| | | flat, top and lanes, every mode: setup +47.9 ps SS, hold +3.7 ps FF, within 4.5 ps of the top's own | `make measure-flat-timing`, `runs/vagu_route.rst` |
 | AXI4-Lite 550 MHz, TCK 25 MHz, shift 100 MHz | | constrained and timed in every mode; lane shift setup +4.8 ns | lane sign-off |
 | uncertainty, port budgets | 27/8 ps; 365/455/410/910 ps | held by the sign-off `sdc` check on both levels | lane sign-off, top early run |
-| clock insertion, top and lanes together | 590 ps | 467 ps SS (505 ps on the layout before the port buffers) | `runs/vagu_route.rst`, `make measure-clock` |
-| clock skew, top and lanes together | 100 ps | 31.6 ps SS (44.7 ps before the port buffers) | `runs/vagu_route.rst`, `make measure-clock` |
-| SLVT share | 28% | lane 4.5%, top 12.8% (12.2% before the port buffers) | `runs/vagu_route.rst`, `make measure-floorplan` |
+| clock insertion, top and lanes together | 590 ps | 485.6 ps SS | `make measure-clock` |
+| clock skew, top and lanes together | 100 ps | 31.6 ps SS over all `clk` flops | `make measure-clock` |
+| SLVT share | 28% | lane 4.5%, top 12.6% | `make measure-floorplan` |
 | lane utilization | 54% | 54.0% at the floorplan, 58.6% placed and filled | `make measure-floorplan` |
-| plain top channels | 12 um | **12.018 um** (four of six) | `make measure-floorplan` |
-| static IR drop at 1.25x the heavier load | 3% over both levels | lane 0.65% (0.52% at 1.0x against its 0.6% share); top not measured (no report) | lane sign-off, `make measure-ir` |
-| scan chains | 64, longest within 5% | 64 chains of 789 to 791 flops (0.25%) | `make scan-shift-top`, `runs/vagu_route.rst` |
-| memory BIST, all 24 macros | 50,000 cycles | 1,549 cycles through the TAP, all pass | top bench `mbist` |
+| plain top channels | 12 um | 11.970 um at the widest | `make measure-floorplan` |
+| static IR drop at 1.25x the heavier load | 3% over both levels | lane 0.65% (0.52% at 1.0x against its 0.6% share); **top 6.10% VDD, 4.95% VSS at 1.0x** against its 1.8% share | lane sign-off, `runs/vagu_signoff.txt` (partial run of ir) |
+| scan chains | 64, longest within 5% | 64 chains of 789 to 791 flops (0.25%), shift passes on the routed netlists | `make scan-shift-top netlist-report-top`, `runs/vagu_route.rst` |
+| memory BIST, all 24 macros | 50,000 cycles | 1,549 cycles through the TAP, all pass, in RTL and on both levels' final netlists | top bench `mbist`, `make bist-netlist` |
 | throughput without conflicts | 8 elements a cycle | 8.000 (stream), 8.000 (length-8 operations back to back) | top bench `stream` |
 | issue to bank queue | 16 cycles | 12 | top bench `stream` |
 | lane cells (estimate) | about 20,000 | 11,277 at `TLB_ENTRIES` = 24, the largest accepted | lane synthesis, `runs/vagu_lane_place.rst` |
-| top cells (estimate) | about 16,000 | 36,364, mostly credit buffers | top synthesis, `runs/vagu_route.rst` |
+| top cells (estimate) | about 16,000 | 35,759, mostly credit buffers | top synthesis, `runs/vagu_route.rst` |
 | benches, coverage, mutants | 90% lines and branches | top 99.5% / 96.8%, mutants 29 of 30; lane 100% / 100%, 30 of 30 | `runs/function.rst` |
 
 Open points:
 
-- The top's whole sign-off: clock-domain crossings have no listed scheme yet (380 in func and bist, 453
-  in capture: resets past their synchronizers, `trst_n` at the TAP, BIST status into the TAP), and the
-  port buffers added after the run have not been through a whole run. Its IR drop is therefore not
-  measured, and the sum of both levels' drops against 3% is open.
-- Four plain channels are 12.018 um wide, 18 nm over the limit: the lanes' positions are rounded up to the
-  placement grid. Rounding them down in the floorplan script closes it; the layout has not been rebuilt
-  since.
-- The top synthesizes to 36,364 cells against its 16,000 estimate and the 32,000 ceiling that the limits
+- No whole sign-off run of the top has a verdict. On the final layout slack, electrical, structure,
+  equiv, rtl, gatesim, LVS, crossings, placement, grid, macros, power and routing passed, each in a
+  partial run; DRC passed on the layout before it; clocks, sdc, constrained, exceptions, corners,
+  parasitics, levels, goals, faults and record have not run on the top. `runs/signoff.csv` holds no
+  figures of the top.
+- The top's static IR drop fails: 6.10% on VDD (42.7 mV) and 4.95% on VSS at 1.0 times the workload, fed
+  at the plan's 81 bumps, against its 1.8% share of the 3% budget; the worst points are the lanes' supply
+  terminals. The grid over the lanes needs rework, and the sum of both levels at 1.25 times the heavier load
+  is not computed.
+- The top synthesizes to 35,759 cells against its 16,000 estimate and the 32,000 ceiling that the limits
   note: the bank slices (5,568 flops), coalescer FIFOs (2,752) and register-file slices (1,024) are sized
   by their credit loops (see the specification).
 - The lane is 56% of its 20,000-cell estimate at the largest micro-TLB that the plan accepts.
 - Several lane inputs (`seq_valid`, `xbar_valid`, `vrf_valid`, `tlb_rsp_valid`, credits, `cfg_flush`) pass
   the synchronous reset's AND gate before their first register, where the plan allows only a buffer; the
   layout puts a buffer on each port and timing passes.
-- Memory BIST on the final netlists through the TAP (`make bist-netlist`): the bench built on both
-  levels' final netlists in 36 minutes in Verilator, and its `mbist` run then reached its 1,200 s time
-  limit with no verdict, which the check counts as a failure. The top's gatesim of the sign-off command ran
-  the `mbist` and `mbist_faults` runs on the top's netlist with the lanes as RTL, and they passed.
+- The crossing entries for `trst_n` at the TAP and for the pin resets in capture mode are of the kind
+  that the command takes on their written reason without checking the structure.
+- Hold at the top's fast corner has 4.8 ps to spare, on a scan input.
 - The register files have only a typical timing model, so every path through them, and the IR figures near
   them, are estimates.
 
@@ -99,6 +106,9 @@ scan checks. Other targets:
 | `make signoff` | both levels from a clean checkout to GDS and the sign-off runs |
 | `make model` | the Murphi model check of the bank queue (Debian package rumur) |
 | `make check-floorplan` | the placed lane against the floorplan and scan targets |
+| `make measure` | clock insertion and skew, flat timing of every mode, IR drop at the heavier load, SLVT share, utilization and channels, over both levels |
+| `make bist-netlist` | memory BIST through the TAP on both levels' final netlists, in Verilator |
+| `make flat-top` | the top and its eight lanes timed flat at the slow and fast corners |
 
 `build/` holds every result and is never committed. Short excerpts of sign-off reports, layout
 pictures and the run records are in [runs/](runs/), with the table of runs in
