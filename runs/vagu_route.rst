@@ -354,4 +354,5 @@ What failed or went unchecked
 - The top holds 81,998 cells after routing, against 35,759 after synthesis. Most of the growth is
   placement buffers on the long lane and strip wires and 6,929 hold buffers. The size check counts the
   synthesized netlist's logic cells and passed in run C.
-- Hold at the fast corner is +4.8 ps, on a scan input.
+- Hold at the fast corner is +4.8 ps at sign-off, from the ``tms`` port into the TAP controller, and 7.4 ps
+  inside the coalescer.

@@ -81,7 +81,7 @@ Open points:
   layout puts a buffer on each port and timing passes.
 - The crossing entries for `trst_n` at the TAP and for the pin resets in capture mode are of the kind
   that the command takes on their written reason without checking the structure.
-- Hold at the top's fast corner has 4.8 ps to spare, on a scan input.
+- Hold at the top's fast corner has 4.8 ps to spare, from `tms` into the TAP controller.
 - The register files have only a typical timing model, so every path through them, and the IR figures near
   them, are estimates.
 
