@@ -1,4 +1,4 @@
-include = "signoff/vagu.limits.toml"
+include = ["signoff/vagu.limits.toml", "signoff/vagu.bumps.toml"]
 design = "design.json"
 patience = 4
 
@@ -150,23 +150,9 @@ driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
 
 # POWER
-# The supplies enter at the bumps, on a 50 um pitch for each rail with VDD and VSS 25 um apart, where the
-# M9 strap of each bump column crosses the M8 strap of its row.
-
-[power]
-sources.VDD = [
-    ["M9", 49.2, 49.2], ["M9", 99.2, 49.2], ["M9", 149.2, 49.2], ["M9", 199.2, 49.2], ["M9", 249.2, 49.2], ["M9", 299.2, 49.2], ["M9", 349.2, 49.2], ["M9", 399.2, 49.2], ["M9", 449.2, 49.2],
-    ["M9", 49.2, 99.2], ["M9", 99.2, 99.2], ["M9", 149.2, 99.2], ["M9", 199.2, 99.2], ["M9", 249.2, 99.2], ["M9", 299.2, 99.2], ["M9", 349.2, 99.2], ["M9", 399.2, 99.2], ["M9", 449.2, 99.2],
-    ["M9", 49.2, 149.2], ["M9", 99.2, 149.2], ["M9", 149.2, 149.2], ["M9", 199.2, 149.2], ["M9", 249.2, 149.2], ["M9", 299.2, 149.2], ["M9", 349.2, 149.2], ["M9", 399.2, 149.2], ["M9", 449.2, 149.2],
-    ["M9", 49.2, 199.2], ["M9", 99.2, 199.2], ["M9", 149.2, 199.2], ["M9", 199.2, 199.2], ["M9", 249.2, 199.2], ["M9", 299.2, 199.2], ["M9", 349.2, 199.2], ["M9", 399.2, 199.2], ["M9", 449.2, 199.2],
-]
-sources.VSS = [
-    ["M9", 24.2, 24.2], ["M9", 74.2, 24.2], ["M9", 124.2, 24.2], ["M9", 174.2, 24.2], ["M9", 224.2, 24.2], ["M9", 274.2, 24.2], ["M9", 324.2, 24.2], ["M9", 374.2, 24.2], ["M9", 424.2, 24.2],
-    ["M9", 24.2, 74.2], ["M9", 74.2, 74.2], ["M9", 124.2, 74.2], ["M9", 174.2, 74.2], ["M9", 224.2, 74.2], ["M9", 274.2, 74.2], ["M9", 324.2, 74.2], ["M9", 374.2, 74.2], ["M9", 424.2, 74.2],
-    ["M9", 24.2, 124.2], ["M9", 74.2, 124.2], ["M9", 124.2, 124.2], ["M9", 174.2, 124.2], ["M9", 224.2, 124.2], ["M9", 274.2, 124.2], ["M9", 324.2, 124.2], ["M9", 374.2, 124.2], ["M9", 424.2, 124.2],
-    ["M9", 24.2, 174.2], ["M9", 74.2, 174.2], ["M9", 124.2, 174.2], ["M9", 174.2, 174.2], ["M9", 224.2, 174.2], ["M9", 274.2, 174.2], ["M9", 324.2, 174.2], ["M9", 374.2, 174.2], ["M9", 424.2, 174.2],
-    ["M9", 24.2, 224.2], ["M9", 74.2, 224.2], ["M9", 124.2, 224.2], ["M9", 174.2, 224.2], ["M9", 224.2, 224.2], ["M9", 274.2, 224.2], ["M9", 324.2, 224.2], ["M9", 374.2, 224.2], ["M9", 424.2, 224.2],
-]
+# The supplies enter at the bumps, on a 50 um pitch for each rail with VDD and VSS 25 um apart. The feed
+# points, on the M9 straps under each bump's pad, are in signoff/vagu.bumps.toml, written by
+# signoff/bump_sources.py from the bump and strap settings that the power grid is built from.
 
 # STRUCTURE
 

@@ -199,10 +199,13 @@ for {set column 0} {$column < 4} {incr column} {
 # The vias from the M7 straps to the edge rows would short pins on the top and bottom edges, so those
 # pins stand between the straps, in their regions but not as one group.
 set excluded {}
-for {set x $strap_offset} {$x < $width} {set x [expr {$x + $strap_pitch / 2}]} {
-    set low [expr {max(0, $x - $strap_clearance)}]
-    set high [expr {min($width, $x + $strap_width + $strap_clearance)}]
-    lappend excluded -exclude top:$low-$high -exclude bottom:$low-$high
+lassign [m7_straps $column_x $lane_width] strap_pitch strap_offset
+for {set pair $strap_offset} {$pair < $width} {set pair [expr {$pair + $strap_pitch}]} {
+    foreach x [list $pair [expr {$pair + $strap_width + $strap_spacing}]] {
+        set low [expr {max(0, $x - $strap_width / 2 - $strap_clearance)}]
+        set high [expr {min($width, $x + $strap_width / 2 + $strap_clearance)}]
+        lappend excluded -exclude top:$low-$high -exclude bottom:$low-$high
+    }
 }
 place_pins -hor_layers {M4 M6} -ver_layers {M5} -corner_avoidance 1 {*}$excluded
 
