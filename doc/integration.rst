@@ -61,7 +61,11 @@ it on the next rising edge.
 Power
 -----
 
-The block takes its supply from bumps on a 50 um pitch through M9 and M8 straps, and the top routes to M7.
+The block takes its supply from bumps on a 50 um pitch for each rail, VDD at (49.2 + 50i, 49.2 + 50j) um
+and VSS at (24.2 + 50i, 24.2 + 50j) um from the block's origin, 36 and 45 of them. Each bump needs a pad of
+at least 16 um whose cuts land on the M9 straps of its own rail beneath it; the feed points that the IR
+analysis assumes are listed in ``signoff/vagu.bumps.toml``. M9 and M8 carry alternating VDD and VSS straps
+of 2 um, 1 um apart, over the whole block, and the top routes to M7.
 The static drop limit of 3% at 1.25 times the heavier load is shared as 1.8% at the top and 0.6% in each
 lane at 1.0 times. A lane draws 27.9 mW on the indexed gather stream and drops 0.49% on VDD and 0.52% on
 VSS (``runs/vagu_lane_route.rst``). The top's power and drop are not yet measured.

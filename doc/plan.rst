@@ -668,10 +668,21 @@ south strip. In ``shift`` both ``clk`` and ``aclk`` carry the 100 MHz shift cloc
 Power
 -----
 
-Bumps on a 50 um pitch feed M9 straps under each bump column and M8 straps across. M7 straps, 10.8 um
-apart, take the supply down to the lanes' M6 power pins and to the top's M1 rails. In the lanes, M5 and M6
-straps feed the M1 rails, and M5 straps cross the macros' M4 power pins. The lane's M5 straps stand every
-2.7 um, with one within 0.3 um of the row ends beside the queue halves, and every 1.35 um over the macros.
+Bumps on a 50 um pitch for each rail, VDD and VSS 25 um apart, stand on 16 um pads whose cuts land on
+the M9 straps of their own rail. M9 (north-south) and M8 (east-west) carry the supply alone, as alternating
+VDD and VSS straps of 2 um, the widest that the rules allow, 1 um apart: a third of each layer for each
+rail. M7 straps of 0.544 um stand in VSS/VDD pairs 1.1 um apart, nine pairs to a lane column (10.768 um),
+with one pair straddling the middle of each lane, and take the supply down to the lanes' M6 power pins (21
+cuts at each crossing) and to the top's M1 rails. No M7 strap comes within 5 um of the east and west
+edges, whose pins need the room. In the lanes, M5 and M6 straps feed the M1 rails, and M5 straps cross the
+macros' M4 power pins. The lane's M5 straps stand every 2.7 um, with one within 0.3 um of the row ends
+beside the queue halves, and every 1.35 um over the macros.
+
+Sign-off draws a hardened block's current at the centre of each of its supply pins, so a lane's 27.9 mW
+enters the top's grid along the lane's middle line. The first grid (M8 and M9 straps 50 um apart, M7
+straps 10.8 um apart) dropped 6.10% there; M8 and M9 have 0.4 ohm a square, and the M7 straps carried a
+lane's current over up to 25 um. The pair over each lane's middle puts the pins' centres 0.55 um of M6
+from a strap of each rail.
 
 The limit is 3% static drop at 1.25 times the heavier load. Drop scales with current, so this is 2.4% at
 1.0 times, which we share as 1.8% at the top and 0.6% in the lanes. At 0.63 V these are 11.3 mV and

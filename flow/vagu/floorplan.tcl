@@ -199,8 +199,12 @@ for {set column 0} {$column < 4} {incr column} {
 # The vias from the M7 straps to the edge rows would short pins on the top and bottom edges, so those
 # pins stand between the straps, in their regions but not as one group.
 set excluded {}
-lassign [m7_straps $column_x $lane_width] strap_pitch strap_offset
-for {set pair $strap_offset} {$pair < $width} {set pair [expr {$pair + $strap_pitch}]} {
+lassign [m7_straps $column_x $lane_width $width] strap_pitch strap_offset strap_count strap_extra
+set pairs $strap_extra
+for {set k 0} {$k < $strap_count} {incr k} {
+    lappend pairs [expr {$strap_offset + $k * $strap_pitch}]
+}
+foreach pair $pairs {
     foreach x [list $pair [expr {$pair + $strap_width + $strap_spacing}]] {
         set low [expr {max(0, $x - $strap_width / 2 - $strap_clearance)}]
         set high [expr {min($width, $x + $strap_width / 2 + $strap_clearance)}]

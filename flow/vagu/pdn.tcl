@@ -27,9 +27,15 @@ foreach lane {u_lane0 u_lane1 u_lane2 u_lane3} {
     lappend columns [ord::dbu_to_microns [lindex [[[ord::get_db_block] findInst $lane] getLocation] 0]]
 }
 set lane_width [ord::dbu_to_microns [[[[ord::get_db_block] findInst u_lane0] getMaster] getWidth]]
-lassign [m7_straps $columns $lane_width] strap_pitch strap_offset
-puts [format "M7 strap pairs every %.3f um from %.3f um" $strap_pitch $strap_offset]
-add_pdn_stripe -grid top -layer M7 -width $strap_width -spacing $strap_spacing -pitch $strap_pitch -offset $strap_offset
+set die_width [ord::dbu_to_microns [[[ord::get_db_block] getDieArea] xMax]]
+lassign [m7_straps $columns $lane_width $die_width] strap_pitch strap_offset strap_count strap_extra
+puts [format "M7 strap pairs: %d every %.3f um from %.3f um, and at %s" $strap_count $strap_pitch $strap_offset $strap_extra]
+add_pdn_stripe -grid top -layer M7 -width $strap_width -spacing $strap_spacing -pitch $strap_pitch \
+    -offset $strap_offset -number_of_straps $strap_count
+foreach pair $strap_extra {
+    add_pdn_stripe -grid top -layer M7 -width $strap_width -spacing $strap_spacing -pitch $strap_pitch \
+        -offset $pair -number_of_straps 1
+}
 foreach layer {M8 M9} {
     add_pdn_stripe -grid top -layer $layer -width $upper_strap_width -spacing $upper_strap_spacing \
         -pitch $upper_strap_pitch -offset $upper_strap_offset

@@ -55,10 +55,16 @@ set strap_spacing 0.556
 set strap_pairs_per_lane 9
 set strap_clearance 0.6
 
-# m7_straps(columns, lane_width): pitch and offset of the M7 strap pairs from the lanes' columns, which
-# must stand equally far apart. The first strap of a pair (VSS) is centred on the offset.
-proc m7_straps {columns lane_width} {
-    global strap_width strap_spacing strap_pairs_per_lane
+# No M7 strap comes nearer than this to the die's east and west edges, whose pins on M4 and M6 need the
+# room: a pair 0.3 um from the east edge, with its via stacks at every row, hemmed in 96 edge pins.
+set strap_edge_margin 5.0
+
+# m7_straps(columns, lane_width, die_width): the M7 strap pairs from the lanes' columns, which must stand
+# equally far apart, as {pitch offset count extra}: count pairs every pitch from offset, and a pair at each
+# offset in extra, one beside each edge where the regular pairs end more than a micron inside the margin.
+# The first strap of a pair (VSS) is centred on its offset.
+proc m7_straps {columns lane_width die_width} {
+    global strap_width strap_spacing strap_pairs_per_lane strap_edge_margin
     set step [expr {[lindex $columns 1] - [lindex $columns 0]}]
     for {set i 1} {$i < [llength $columns]} {incr i} {
         if {abs([lindex $columns $i] - [lindex $columns [expr {$i - 1}]] - $step) > 0.001} {
@@ -66,9 +72,24 @@ proc m7_straps {columns lane_width} {
         }
     }
     set pitch [expr {round(1000.0 * $step / $strap_pairs_per_lane) / 1000.0}]
-    set first [expr {[lindex $columns 0] + $lane_width / 2 - ($strap_width + $strap_spacing) / 2}]
+    set pair [expr {$strap_width + $strap_spacing}]
+    set first [expr {[lindex $columns 0] + $lane_width / 2 - $pair / 2}]
     set offset [expr {round(1000.0 * ($first - floor($first / $pitch) * $pitch)) / 1000.0}]
-    return [list $pitch $offset]
+    if {$offset - $strap_width / 2 < $strap_edge_margin} {
+        set offset [expr {$offset + $pitch}]
+    }
+    set last [expr {$die_width - $strap_edge_margin - $pair - $strap_width / 2}]
+    set count [expr {int(floor(($last - $offset) / $pitch + 1e-6)) + 1}]
+    set extra {}
+    set west [expr {$strap_edge_margin + $strap_width / 2}]
+    if {$offset - $west > 1.0 && $offset - $west >= $pair + $strap_spacing} {
+        lappend extra [format %.3f $west]
+    }
+    set end [expr {$offset + ($count - 1) * $pitch}]
+    if {$last - $end > 1.0 && $last - $end >= $pair + $strap_spacing} {
+        lappend extra [format %.3f $last]
+    }
+    return [list $pitch $offset $count $extra]
 }
 
 # Bumps stand on a 50 um pitch for each rail, VDD and VSS 25 um apart on both axes, each on a 16 um pad
