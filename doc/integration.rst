@@ -68,7 +68,8 @@ analysis assumes are listed in ``signoff/vagu.bumps.toml``. M9 and M8 carry alte
 of 2 um, 1 um apart, over the whole block, and the top routes to M7.
 The static drop limit of 3% at 1.25 times the heavier load is shared as 1.8% at the top and 0.6% in each
 lane at 1.0 times. A lane draws 27.9 mW on the indexed gather stream and drops 0.49% on VDD and 0.52% on
-VSS (``runs/vagu_lane_route.rst``). The top's power and drop are not yet measured.
+VSS (``runs/vagu_lane_route.rst``). The whole block draws 245.8 mW on its workload at the typical corner, and
+its top drops 1.37% on VDD and 1.23% on VSS from the bumps (``runs/vagu_route.rst``).
 
 Duties of the neighbours
 ------------------------

@@ -699,13 +699,15 @@ figure                                 at 1.0 times                  limit   sou
 =====================================  ============================  ======  ===========================
 lane, gather stream, 27.9 mW           0.49% VDD, 0.52% VSS          0.6%    ``runs/vagu_lane_route.rst``
 lane, 1.25 times the gather stream     0.65%                         0.75%   ``runs/vagu_lane_route.rst``
-top, bumps as sources                  6.10% VDD, 4.95% VSS          1.8%    ``runs/vagu_route.rst``
+top, first grid, bumps as sources      6.10% VDD, 4.95% VSS          1.8%    ``runs/vagu_route.rst``
+top, final grid, 245.8 mW              1.37% VDD, 1.23% VSS          1.8%    ``runs/vagu_route.rst``
+top, 1.25 times                        1.71%                         2.25%   ``make measure-ir``
+both levels, 1.25 times                2.37%                         3%      ``make measure-ir``
 =====================================  ============================  ======  ===========================
 
 Both lane peaks sit at the index buffer and at the register files' clock buffer beside it, whose current
-does not depend on the traffic. The top misses its share: its worst points are the lanes' supply
-terminals, where each lane's 27.9 mW enters from the M7 straps, so the grid over the lanes needs more
-metal. The sum of both levels' drops is not yet computed.
+does not depend on the traffic. With the final grid the top's worst points are clock buffers of its own,
+in the west strip for VDD and in the east strip for VSS, no longer the lanes' supply terminals.
 
 Lane port budgets
 -----------------

@@ -120,6 +120,36 @@ without its macros or lanes.
      - 
      - 
      - ``vagu_route.rst``, ``make measure``
+   * - routed, new M8 and M9 mesh
+     - top
+     - GDS, partial sign-off runs of power, ir and DRC
+     - +21.7
+     - 0
+     - +5.1
+     - 
+     - DRC pass (231 windows)
+     - 
+     - ``vagu_route.rst`` (IR 1.63% VDD, 1.97% VSS)
+   * - routed, final supply grid
+     - top
+     - GDS, whole sign-off run D (no verdict when recorded), partial run of power and ir
+     - +37.1
+     - 0
+     - +8.7
+     - 115 tracks, none short
+     - 0 (router), DRC pass (run D)
+     - 
+     - ``vagu_route.rst``, ``vagu_signoff.txt`` (sign-off slack +42.7 and +8.6, IR VDD 1.37%, VSS 1.23%)
+   * - flat, top and lanes, final layout
+     - both
+     - timing of the final netlists with the flow's parasitics
+     - +40.2
+     - 0
+     - +8.4
+     - 
+     - 
+     - 
+     - ``vagu_route.rst``, ``make measure``
 
 The benches, coverage and mutants of both levels are recorded in ``function.rst``.
 

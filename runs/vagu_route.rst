@@ -175,7 +175,7 @@ column's lanes (pin arrival plus the lane's own insertion, from its timing view)
 latest of all, with buffers on the early side. ``aclk`` is held to the core clock registers of the AXI4-Lite
 unit in the same way.
 
-.. list-table:: Flat clock over top and lane registers (15,179 top and 35,336 lane clock pins)
+.. list-table:: Flat clock over top and lane registers (15,179 top and 35,312 lane clock pins)
    :header-rows: 1
 
    * - corner
@@ -184,23 +184,72 @@ unit in the same way.
      - insertion, latest (ps)
      - skew (ps)
    * - slow
-     - 429.0
-     - 429.0
-     - 453.0
-     - 36.5
-   * - fast
-     - 291.3
-     - 288.0
-     - 305.8
-     - 26.5
+     - 486.1
+     - 478.2
+     - 511.3
+     - 39.7
 
-These are from ``make flat-top`` on the final layout. The insertion is 3 ps over the 450 ps target and
-under the 590 ps limit, and the skew is inside the 60 ps target. With a trunk buffer every 50 um it had been 514 to 544 ps on an earlier layout.
+These are from ``make measure-clock`` on the final layout (flat sessions of the flow's final netlist and
+parasitics). The insertion is 61 ps over the 450 ps target and under the 590 ps limit, and the skew is
+inside the 60 ps target. The layout before the supply grid was rebuilt read 485.6 ps and 31.6 ps, and one
+with a trunk buffer every 50 um had been 514 to 544 ps.
+
+Supply grid
+-----------
+
+The first full layouts fed the lanes from M8 and M9 straps of 1.6 um, 50 um apart for each rail, through
+M7 straps of 0.544 um every 10.8 um. With the plan's 81 bumps as sources, sign-off's ir check read 6.10%
+drop on VDD (42.7 mV) and 4.95% on VSS at 1.0 times the workload, against the top's 1.8% share, the worst
+points at the lanes' supply terminals. Its current files (``ir/VDD.current.csv``) show two things:
+
+- M7, M8 and M9 have 0.401 ohm a square in sign-off, and the M7 straps carried each lane's current over
+  up to 25 um to the next M8 strap of their rail.
+- Sign-off draws a hardened block's current at the centre of each of its supply pins. A lane's M6 pins
+  span its width, so all of its 27.9 mW enters along its middle line, through the few um of M6 from
+  there to the nearest M7 strap of each rail.
+
+Grid variants were first compared outside the flow: each built by the flow's tool from the floorplan,
+then solved by OpenROAD's ``analyze_power_grid`` with the lanes at 27.86 mW and the bump points of
+``signoff/vagu.bumps.toml`` as sources (scratch runs, not kept; the same setup on the first mesh's layout
+gave 1.61% and 1.96%, where sign-off read 1.63% and 1.97%).
+
+.. list-table:: Scratch IR analyses, lanes only, 1.0 times (VDD, VSS)
+   :header-rows: 1
+
+   * - grid
+     - drop
+   * - M8 and M9 mesh (2 um straps 1 um apart), M7 as before
+     - 1.61%, 1.96%
+   * - the mesh, M7 cuts on the rule's pitch (21 a lane-pin crossing, was 6)
+     - 1.41%, 1.80%
+   * - the mesh, M7 in pairs straddling each lane's middle
+     - 1.41%, 1.27%
+   * - the mesh, the pairs and the cuts (the grid now built)
+     - 1.19%, 1.05%
+
+The grid now built (``flow/vagu/pdn.tcl``, ``settings.tcl``):
+
+- M9 north-south and M8 east-west carry alternating VDD and VSS straps of 2 um, the widest M9 that the
+  rules allow, 1 um apart, a third of each layer for each rail. M8 to M9 cuts stand on twice the rule's
+  pitch.
+- Each bump is a 16 um pad fed on the M9 straps of its rail that lie wholly beneath it: 672 VDD and 840
+  VSS feed points, written by ``signoff/bump_sources.py`` from the settings that the grid is built from,
+  and checked against them by ``make ci``.
+- M7 straps stand in VSS/VDD pairs 1.1 um apart, nine pairs to a lane column (10.768 um), one pair
+  straddling each lane's middle, so that the pins' centres lie 0.55 um of M6 from a strap of each rail.
+  The lanes' M6 pins take 21 cuts at each crossing.
+- No M7 strap comes within 5 um of the east and west edges. The first layout with the pairs had one 0.04
+  um from the east edge, and its via stacks hemmed in the east edge pins: the detailed route ended with
+  435 violations on M4 and M6 there. One pair stands beside each edge, its outer strap 5 um in.
+
+On the layout with the mesh and the old M7 straps, partial sign-off runs passed DRC (231 of 1,152
+windows, 52 min) and read 1.63% on VDD and 1.97% on VSS (``--only power,ir``: power 245.7 mW). The
+scratch analysis of the final layout, with its cells at the power of that run, read 1.20% and 1.09%.
 
 Results
 -------
 
-.. list-table:: Layout timing, both corners repaired together (ps)
+.. list-table:: Layout timing of the final layout, both corners repaired together (ps)
    :header-rows: 1
 
    * - stage
@@ -209,48 +258,47 @@ Results
      - setup fast
      - hold fast
    * - tree, before repair
-     - -77.8
-     - -52.1
-     - +144.7
-     - -51.3
+     - -104.9
+     - -64.3
+     - +157.3
+     - -60.8
    * - tree, after repair
-     - +25.8
-     - +23.8
-     - +187.2
-     - +5.5
+     - +36.1
+     - +27.7
+     - +200.3
+     - +6.0
    * - global route, before repair
-     - -4.2
-     - +18.1
-     - +201.1
-     - -4.2
+     - -54.2
+     - +14.9
+     - +178.7
+     - -24.4
    * - global route, after repair
-     - +34.9
-     - +28.6
-     - +186.4
-     - +7.2
+     - +38.6
+     - +35.4
+     - +194.0
+     - +6.5
    * - routed, extracted
-     - +54.3
-     - +24.8
-     - +212.6
-     - +4.8
-   * - flat, top and lanes
-     - +50.4
-     - +24.8
-     - +220.9
-     - +4.8
+     - +37.1
+     - +23.8
+     - +217.6
+     - +8.7
+   * - flat, top and lanes (func)
+     - +40.2
+     - +23.9
+     - +228.8
+     - +8.4
 
-``make measure-flat-timing``, with the top's figures and parasitics taken from the partial sign-off run
-of slack below (``MEASURE_TOP_SIGNOFF`` set to its output folder), timed every mode flat at the slow and
-fast corners: worst setup +47.9 ps (func, 4.5 ps under the top's own sign-off figure, at the clock gate
-behind ``bank_ready[4]``) and worst hold +3.7 ps (1.1 ps under, ``tms`` into the TAP). The same run of
-``make measure-clock`` read 485.6 ps insertion and 31.6 ps skew over all ``clk`` flops of both levels.
+``make measure-flat-timing`` timed every mode flat at the slow and fast corners, with the flow's final
+netlist and parasitics of the top (the top's own sign-off run had not finished, so the script's comparison
+column for the top is empty): worst setup +40.2 ps (func, ``tlb_rsp_valid`` into the TLB arbiter), 2.5 ps
+under the top's own sign-off figure of run D (+42.7 ps, read from its setup reports), and worst hold +8.4
+ps (``scan_in[56]`` into a bank slice), 0.2 ps under run D's +8.6 ps.
 
-Layout times the functional mode with ``scan_en`` and ``test_mode`` free. Every TNS after repair is 0;
-before repair hold TNS was -29,035 ps at the slow corner and -33,864 ps at the fast one. The ECO stage
-found nothing to mend: no setup or hold miss and no slew, capacitance or fanout violation, so the routed
-database is the final one. The layout before this one, which held ``test_mode`` at 0, routed at +48.5 ps
-setup and +2.8 ps hold, and its reset pins were 77 ps late through the test bypass in capture and shift
-(section Sign-off).
+Layout times the functional mode with ``scan_en`` and ``test_mode`` free. Every TNS after repair is 0. The
+ECO stage found nothing to mend: no setup or hold miss and no slew, capacitance or fanout violation, so the
+routed database is the final one. Each relayout of this session moved the placement a little, and the
+flow's routed setup went from +54.3 ps (the layout before the grid work) to +21.7 ps (new M8 and M9 mesh)
+and +37.1 ps (the final grid), with nothing else changed.
 
 .. list-table::
    :header-rows: 1
@@ -263,16 +311,17 @@ setup and +2.8 ps hold, and its reset pins were 77 ps late through the test bypa
      - 42.23, 54.20, 22.68, 15.66 um; 44 um; 11.97 um
    * - top cells after synthesis
      - 35,759 (15,376 registers)
-   * - top cells routed (taps and fillers left out)
-     - 81,998, of them 6,929 hold buffers, 1,603 clock buffers and 381 port buffers, 12.6% SLVT
+   * - top cells routed (taps, fillers and the lanes left out)
+     - 84,425, of them 9,137 hold buffers, 1,627 clock buffers and 398 port buffers, 11.5% SLVT
+       (``make measure-floorplan``)
    * - global route overflow
-     - 108 tracks on 108 gcell edges after the last pass, none short of tracks
+     - 115 tracks on 115 gcell edges after the last pass, none short of tracks
    * - detailed route violations
-     - 0 (router's checker), wire 928 mm on M2 to M7
+     - 0 (router's checker), wire 930 mm on M2 to M7
    * - scan chains
      - 64, 789 to 791 flops, 67 lockup latches
    * - run time, floorplan to GDS
-     - 5 minutes 10 s (8 threads), peak 3.1 GB at routing
+     - about 6 minutes (8 threads), peak 3.2 GB at routing
 
 Sign-off
 --------
@@ -282,8 +331,8 @@ with the port entries added to ``signoff/vagu.toml``: the scan ports at 0.273 ns
 3.0 ns in shift, the TAP ports at 10 ns, a driver for the clocks and resets, and the functional budgets
 repeated for shift. The lane's own whole run had passed before the top's, on the GDS that the top merges.
 
-The command then ran in whole three times on the top. None reached a verdict, and the final layout has
-been through its checks only in parts. The excerpts are in ``vagu_signoff.txt``.
+The command then ran in whole four times on the top. None reached a verdict. The excerpts are in
+``vagu_signoff.txt``.
 
 .. list-table::
    :header-rows: 1
@@ -310,13 +359,22 @@ been through its checks only in parts. The excerpts are in ``vagu_signoff.txt``.
        -77.4 ps on ``rst_n`` through the reset bypass to the statistics counters, against its 909 ps bound
      - stopped after 1 h 41 min, with grid, ir, power, macros, routing, the timing checks and record to
        come, because the layout it read was already superseded by the fix below
+   * - D
+     - final layout (new supply grid), ``-j 10 --record``
+     - lock, design, size, structure, bench, coverage, equiv, rtl, gatesim, mutants, LVS, DRC (231 of
+       1,152 windows), grid, placement, macros, parasitics, electrical (37 of 37), slack (84 of 84: setup
+       +42.7 ps SS, hold +8.6 ps FF), corners (17 of 17), crossings (13 of 13) and power passed; the VDD
+       drop read 1.37% (9.6 mV); the timing audits of the modes ran one after another, 27 to 32 minutes each
+     - running when this record was written, with the VSS drop, routing, clocks, sdc, constrained,
+       exceptions, levels, goals, faults and record still to come
 
 Layout had timed the functional mode with ``test_mode`` held at 0, so repair never saw the pin's reset
 through the test bypass, which capture and shift time. ``constraints/vagu/layout.sdc`` now leaves
-``test_mode`` free, and the top was laid out again from its floorplan (the figures of section Results).
-Its bypass paths have +145 ps in the flow.
+``test_mode`` free, and the top was laid out again from its floorplan. Its bypass paths had +145 ps in
+the flow.
 
-On that final layout the command ran in parts, each with its own output folder:
+On that layout, the one before the supply grid was rebuilt, the command ran in parts, each with its own
+output folder:
 
 - ``--only slack,electrical``: slack passed (84 of 84 items), setup +52.4 ps at SS and hold +4.8 ps at
   FF in every mode, the reset bypass paths positive in capture and shift. electrical passed 37 of its 38
@@ -333,26 +391,36 @@ On that final layout the command ran in parts, each with its own output folder:
   at lane 3's), against the top's 1.8% share of the 3% budget. The worst points are where the lanes'
   current enters the top's grid.
 - Outside the command, on the same layout: the scan shift through all 64 chains, the chain report, the
-  reset check and memory BIST through the TAP on both levels' final netlists passed (section Scan and
-  ``make bist-netlist``: mbist in 103 s, 1,549 cycles; mbist_faults in 47 s, fail bits 006008, the three
-  macros with stuck bits).
+  reset check and memory BIST through the TAP on both levels' final netlists passed.
+
+The supply grid was then rebuilt (section Supply grid) and the top laid out again, and run D started on
+that final layout. Alongside it, on the same layout:
+
+- ``--only power,ir``: power passed (4 of 4, 245.8 mW, of it 222.8 mW in the lanes), and ir passed: 1.37% on VDD (9.6 mV) and 1.23% on VSS (8.6 mV), both worst at clock buffers of the top, no longer at the lanes. ``make measure-ir`` on these figures, with ``MEASURE_TOP_SIGNOFF`` set to its output folder, read 1.71% for the top and 0.65% for the lane at 1.25 times the heavier load (the functional workload; shift is 0.144 of it), 2.37% together against 3%.
+- Outside the command: ``make measure-clock measure-floorplan`` (section Clock, and 11.5% SLVT at the
+  top, 4.5% in the lane, channels 11.970 um), the scan shift through all 64 chains and the chain report
+  (64 chains of 789 to 791 flops, 0.25%), the reset check (0 of 26 control bits unknown, on the RTL and
+  on the final netlists), and memory BIST through the TAP on both levels' final netlists
+  (``make bist-netlist``: build 556 s, mbist in 145 s, 1,549 cycles; mbist_faults in 71 s, fail bits
+  006008, the three macros with stuck bits) all passed.
 
 What failed or went unchecked
 -----------------------------
 
-- No whole run has reached a verdict on the top, so the top is not signed off. On the final layout
-  DRC, clocks, sdc, constrained, exceptions, corners, parasitics, levels, goals, faults and record have
-  not run; DRC passed on run C's layout (231 of 1,152 windows). lock, size, design, bench, coverage and
-  mutants read the sources and the synthesized netlist, the same as in run C, where they passed. The
-  record holds no figures of the top yet.
-- IR drop fails: 6.10% on VDD and 4.95% on VSS at 1.0 times the workload, against the top's 1.8% share.
-  The grid over the lanes (M7 straps 10.8 um apart down to the lanes' M6 pins, M8 and M9 every 50 um) has
-  not been reworked, and ``make measure-ir`` has no sum of both levels, since the partial run of ir
-  carries no power figure.
-- The flow's global route ends with 108 tracks of overflow on 108 gcell edges, none short of a track,
+- No whole run has reached a verdict on the top, so the top is not signed off. Run D had not finished
+  routing, clocks, sdc, constrained, exceptions, levels, goals, faults and record on the final layout when
+  this record was written, and its VSS drop came from the partial run alongside it. The record
+  (``runs/signoff.csv``) holds no figures of the top.
+- The IR feed points assume a 16 um pad at each bump with cuts onto the M9 straps of its rail beneath it
+  (``doc/integration.rst``). A single feed point a bump was not tried on this grid.
+- The IR check draws each lane's current at the centres of its M6 supply pins, and the grid over the lanes
+  is shaped for that: a strap pair over each lane's middle. The lanes' own drop (0.49% and 0.52%) is
+  judged by their own run from their pins.
+- The flow's global route ends with 115 tracks of overflow on 115 gcell edges, none short of a track,
   and the detailed route with no violation.
-- The top holds 81,998 cells after routing, against 35,759 after synthesis. Most of the growth is
-  placement buffers on the long lane and strip wires and 6,929 hold buffers. The size check counts the
-  synthesized netlist's logic cells and passed in run C.
-- Hold at the fast corner is +4.8 ps at sign-off, from the ``tms`` port into the TAP controller, and 7.4 ps
-  inside the coalescer.
+- The top holds 84,425 cells after routing, against 35,759 after synthesis. Most of the growth is
+  placement buffers on the long lane and strip wires and 9,137 hold buffers. The size check counts the
+  synthesized netlist's logic cells and passed in run D.
+- Hold at the fast corner is +8.6 ps at sign-off, from ``s_axi_araddr[11]`` into the AXI4-Lite registers.
+- Flat timing ran on the flow's parasitics of the top, not on sign-off's extraction, since run D had not
+  finished.

@@ -19,12 +19,13 @@ IEEE 1149.1 TAP. The specification is [doc/plan.rst](doc/plan.rst), the ports an
 The design is **not signed off**. The lane partition `vagu_lane` passes its whole sign-off run
 (SIGNOFF PASS, every mode at SS, TT and FF, DRC, LVS and IR drop included). The top `vagu` is routed,
 merged to GDS with its eight lanes and timed flat with them without a negative slack, but no whole
-sign-off run of it has reached a verdict. The last whole run passed every check that it finished (lock,
-size, design, structure, bench, coverage, equiv, rtl, gatesim, mutants, LVS, placement, crossings, DRC)
-and its timing showed the pin resets 77 ps late through the test bypass in capture and shift. Layout now
-times that bypass. On the layout laid out again from there, partial runs of the command passed slack
-(84 of 84 items, setup +52.4 ps, hold +4.8 ps), electrical, structure, equiv, rtl, gatesim, LVS,
-crossings, placement, grid, macros, power and routing. IR drop failed: 6.10% on VDD and 4.95% on VSS against the top's 1.8% share. The runs are recorded in
+sign-off run of it has reached a verdict. Its IR check had failed (6.10% on VDD against the top's 1.8%
+share), so its supply grid was rebuilt and the top laid out again. The whole run on that final layout
+(run D) had passed lock, design, size, structure, bench, coverage, equiv, rtl, gatesim, mutants, LVS,
+DRC, grid, placement, macros, parasitics, electrical, slack (84 of 84: setup +42.7 ps SS, hold +8.6 ps
+FF), corners, crossings and power when this was written, and read 1.37% drop on VDD; routing, clocks,
+sdc, constrained, exceptions, levels, goals, faults and record had not finished. A partial run of power
+and ir on the same layout read 1.37% drop on VDD (9.6 mV) and 1.23% on VSS (8.6 mV), both at top clock buffers, against the 1.8% share, at 245.8 mW; both levels together drop 2.37% at 1.25 times the heavier load against 3%. The runs are recorded in
 [runs/vagu_route.rst](runs/vagu_route.rst), the excerpts in [runs/vagu_signoff.txt](runs/vagu_signoff.txt).
 Every open item stands in `signoff/pending` or below the table.
 
@@ -43,16 +44,16 @@ the run that made it; the run records are in [runs/](runs/).
 | target | limit | measured | run |
 |---|---|---|---|
 | core clock, all modes | 909 ps | lane: setup +121.3 ps SS, hold +8.8 ps FF, every mode | lane sign-off, `runs/vagu_lane_signoff.txt` |
-| | | top: setup +52.4 ps SS, hold +4.8 ps FF, every mode (sign-off `slack`, 84 of 84, final layout) | `runs/vagu_signoff.txt` |
-| | | flat, top and lanes, every mode: setup +47.9 ps SS, hold +3.7 ps FF, within 4.5 ps of the top's own | `make measure-flat-timing`, `runs/vagu_route.rst` |
+| | | top: setup +42.7 ps SS, hold +8.6 ps FF, every mode (sign-off `slack`, 84 of 84, run D on the final layout) | `runs/vagu_signoff.txt` |
+| | | flat, top and lanes, every mode: setup +40.2 ps SS, hold +8.4 ps FF, 2.5 and 0.2 ps under the top's own (flow parasitics of the top) | `make measure-flat-timing`, `runs/vagu_route.rst` |
 | AXI4-Lite 550 MHz, TCK 25 MHz, shift 100 MHz | | constrained and timed in every mode; lane shift setup +4.8 ns | lane sign-off |
 | uncertainty, port budgets | 27/8 ps; 365/455/410/910 ps | held by the sign-off `sdc` check on both levels | lane sign-off, top early run |
-| clock insertion, top and lanes together | 590 ps | 485.6 ps SS | `make measure-clock` |
-| clock skew, top and lanes together | 100 ps | 31.6 ps SS over all `clk` flops | `make measure-clock` |
-| SLVT share | 28% | lane 4.5%, top 12.6% | `make measure-floorplan` |
+| clock insertion, top and lanes together | 590 ps | 511.3 ps SS | `make measure-clock`, final layout |
+| clock skew, top and lanes together | 100 ps | 39.7 ps SS over all `clk` flops | `make measure-clock`, final layout |
+| SLVT share | 28% | lane 4.5%, top 11.5% | `make measure-floorplan`, final layout |
 | lane utilization | 54% | 54.0% at the floorplan, 58.6% placed and filled | `make measure-floorplan` |
 | plain top channels | 12 um | 11.970 um at the widest | `make measure-floorplan` |
-| static IR drop at 1.25x the heavier load | 3% over both levels | lane 0.65% (0.52% at 1.0x against its 0.6% share); **top 6.10% VDD, 4.95% VSS at 1.0x** against its 1.8% share | lane sign-off, `runs/vagu_signoff.txt` (partial run of ir) |
+| static IR drop at 1.25x the heavier load | 3% over both levels | lane 0.65% (0.52% at 1.0x against its 0.6% share); top 1.37% VDD, 1.23% VSS at 1.0x against its 1.8% share (1.71% at 1.25x); both levels 2.37% at 1.25x | lane sign-off; top run D and partial run of power and ir, `runs/vagu_signoff.txt`; `make measure-ir` |
 | scan chains | 64, longest within 5% | 64 chains of 789 to 791 flops (0.25%), shift passes on the routed netlists | `make scan-shift-top netlist-report-top`, `runs/vagu_route.rst` |
 | memory BIST, all 24 macros | 50,000 cycles | 1,549 cycles through the TAP, all pass, in RTL and on both levels' final netlists | top bench `mbist`, `make bist-netlist` |
 | throughput without conflicts | 8 elements a cycle | 8.000 (stream), 8.000 (length-8 operations back to back) | top bench `stream` |
@@ -63,15 +64,12 @@ the run that made it; the run records are in [runs/](runs/).
 
 Open points:
 
-- No whole sign-off run of the top has a verdict. On the final layout slack, electrical, structure,
-  equiv, rtl, gatesim, LVS, crossings, placement, grid, macros, power and routing passed, each in a
-  partial run; DRC passed on the layout before it; clocks, sdc, constrained, exceptions, corners,
-  parasitics, levels, goals, faults and record have not run on the top. `runs/signoff.csv` holds no
+- No whole sign-off run of the top has a verdict. Run D, on the final layout, had not finished routing,
+  clocks, sdc, constrained, exceptions, levels, goals, faults and record; `runs/signoff.csv` holds no
   figures of the top.
-- The top's static IR drop fails: 6.10% on VDD (42.7 mV) and 4.95% on VSS at 1.0 times the workload, fed
-  at the plan's 81 bumps, against its 1.8% share of the 3% budget; the worst points are the lanes' supply
-  terminals. The grid over the lanes needs rework, and the sum of both levels at 1.25 times the heavier load
-  is not computed.
+- The top's IR figures assume a 16 um pad at each bump, with cuts onto the M9 straps of its rail beneath
+  it, as the integration notes require; sign-off draws each lane's current at the centres of its supply
+  pins, and the grid has a strap pair over each lane's middle for that.
 - The top synthesizes to 35,759 cells against its 16,000 estimate and the 32,000 ceiling that the limits
   note: the bank slices (5,568 flops), coalescer FIFOs (2,752) and register-file slices (1,024) are sized
   by their credit loops (see the specification).
@@ -81,7 +79,7 @@ Open points:
   layout puts a buffer on each port and timing passes.
 - The crossing entries for `trst_n` at the TAP and for the pin resets in capture mode are of the kind
   that the command takes on their written reason without checking the structure.
-- Hold at the top's fast corner has 4.8 ps to spare, from `tms` into the TAP controller.
+- Hold at the top's fast corner has 8.6 ps to spare, from `s_axi_araddr[11]` into the AXI4-Lite registers.
 - The register files have only a typical timing model, so every path through them, and the IR figures near
   them, are estimates.
 
