@@ -10,7 +10,7 @@ Clocks
 ------
 
 - ``clk`` arrives at the southwest corner from the core's clock spine, and ``aclk`` beside it. The block's
-  insertion from the ``clk`` pin to its registers, lanes included, is at most 590 ps. Our flat measurement
+  insertion from the ``clk`` pin to its registers, lanes included, is at most 590 ps. The project's flat measurement
   gives 471 to 505 ps at SS for the latest register and 44 to 45 ps of skew over every ``clk`` register of
   both levels (``runs/vagu_route.rst``, ``make measure-clock``). The Liberty views carry the measured
   figure, to which the core balances its side.
@@ -132,7 +132,7 @@ Memory BIST runs through the TAP with ``clk`` at speed, ``rst_n`` high and the u
 Hand-off
 --------
 
-We hand over, for the top with its eight lanes and for ``vagu_lane`` alone:
+The hand-off holds, for the top with its eight lanes and for ``vagu_lane`` alone:
 
 .. csv-table::
    :header: view, contents

@@ -293,8 +293,8 @@ Resets at the ports
 
 With ``test_mode`` low, ``rst_n`` and ``axi_rst_n`` each pass a synchronizer of two asynchronous stages and
 two plain ones, so its output changes after the 2nd rising edge of its clock when the pin falls and after
-the 4th when the pin rises. We number the rising edges of the pin's clock from the first one after the pin
-changes. A port transfers at the edge that samples its valid and ready both high, and logic resets at the
+the 4th when the pin rises. The rising edges of the pin's clock are numbered from the first one after
+the pin changes. A port transfers at the edge that samples its valid and ready both high, and logic resets at the
 edge at which it takes its reset values.
 
 After ``rst_n`` falls, the top logic on the synchronizer's output (statistics counters, BIST ownership,

@@ -87,7 +87,7 @@ Lane units (``vagu_lane``):
 Each micro-TLB entry costs about 70 flops and 50 cells of compare, so the accepted range of 8 to 24 entries
 moves the lane by about 1,000 cells either way. The requirement's 20,000 cells are for the planned 16
 entries. The first synthesis of the lane at 16 entries gave 10,089 cells (recorded in the commit that set 24
-entries, not in ``runs/``), so we set ``TLB_ENTRIES`` to 24, the largest accepted size, which
+entries, not in ``runs/``), so ``TLB_ENTRIES`` is 24, the largest accepted size, which
 comes nearest to the estimate. At 24 entries the lane synthesizes to 11,277 cells, 4,414 of them registers,
 about 56% of the estimate (``runs/vagu_lane_place.rst``).
 
@@ -100,14 +100,14 @@ registers:
 - the register-file slices' 16 skid entries of 64 bits, 1,024 flops
 
 The top is therefore 2.3 times the requirement's estimate and 14% above the specification's ceiling of
-32,000 cells, a miss that stands. We keep the buffers, because each is sized by its credit loop and a
+32,000 cells, a miss that stands. The buffers stay, because each is sized by its credit loop and a
 smaller one loses throughput (design review R1).
 
 ==============================  ==================================  ===================================
 figure                          lane                                top
 ==============================  ==================================  ===================================
 planning estimate               20,000 cells at 16 entries          16,000 cells (requirement), 24,900
-                                                                    (our count)
+                                                                    (own count)
 synthesis                       11,277 cells, 4,414 registers,      36,364 cells, 15,376 registers
                                 24 entries                          (``runs/vagu_route.rst``)
                                 (``runs/vagu_lane_place.rst``)
@@ -172,8 +172,8 @@ Credit loops
 
 Every buffer fed across a level boundary or across the die uses credits. The sender holds the counter and
 its reset value is the buffer depth. A loop of ``L`` cycles, from the cycle a credit is spent to the first
-cycle its return can be spent again, lets a buffer of ``L`` entries carry one transfer a cycle. We give each
-buffer at least ``L + 1``, which also absorbs the bubble of a full buffer draining. The cycles below are
+cycle its return can be spent again, lets a buffer of ``L`` entries carry one transfer a cycle. Each
+buffer gets at least ``L + 1``, which also absorbs the bubble of a full buffer draining. The cycles below are
 counted flop by flop in the RTL, each the cycle in which the flop holds the value.
 
 .. csv-table::
@@ -242,7 +242,7 @@ each slot has its own clock gate. A request is registered (stage 12), compared w
 (stage 13) and written (stage 14). Entries issue in allocation order, one a cycle. The issue choice comes 3
 cycles before ``bank_valid``, and a bank credit is spent there.
 
-We settled the following rules while model-checking the queue:
+The following rules come from model-checking the queue:
 
 .. csv-table::
    :header: rule, decision
@@ -313,7 +313,7 @@ a unit-stride stream over a large page runs without misses.
 
 The arbiter in the north strip keeps one request register and one generation bit for each lane and
 forwards requests round robin with the tag ``{generation, lane}``. A one-bit generation alone cannot tell a
-stale response after a flush and a reset in a row, so we add a barrier. It is set at every reset release,
+stale response after a flush and a reset in a row, so a barrier is added. It is set at every reset release,
 which includes the end of a BIST run, and on every flush. While it is set the arbiter sends one sync
 request, forwards no lane request and drops every response but the sync acknowledge.
 
@@ -405,7 +405,7 @@ stopped at power-up cannot hold ``MBIST_START`` as its instruction. ``trst_n`` m
 Scan
 ----
 
-We use full scan with mux-D flops and the wrapped clock gate ``ICGx1_ASAP7_75t_R``, whose test enable is
+Scan is full scan with mux-D flops and the wrapped clock gate ``ICGx1_ASAP7_75t_R``, whose test enable is
 ``scan_en``. There are 64 chains:
 
 - Each lane has 8 balanced chains, ordered by placement, with ``scan_in[7:0]`` and ``scan_out[7:0]`` on the
@@ -545,7 +545,7 @@ M6     horizontal  64 nm  15.6
 M7     vertical    64 nm  15.6
 =====  ==========  =====  =============
 
-We derate the tracks to 75%, for the power vias from M7 to the rails and the router's adjustment, which
+The tracks are derated to 75%, for the power vias from M7 to the rails and the router's adjustment, which
 gives 27 wires per um on M4 and M6 together, and the same on M5 and M7.
 
 Spine buses, counted at the cut just west of the centre, where the count is highest:
@@ -685,7 +685,7 @@ lane's current over up to 25 um. The pair over each lane's middle puts the pins'
 from a strap of each rail.
 
 The limit is 3% static drop at 1.25 times the heavier load. Drop scales with current, so this is 2.4% at
-1.0 times, which we share as 1.8% at the top and 0.6% in the lanes. At 0.63 V these are 11.3 mV and
+1.0 times, shared as 1.8% at the top and 0.6% in the lanes. At 0.63 V these are 11.3 mV and
 3.8 mV. The top carries every lane's current from the bumps down the M9 to M7 stack, while a lane's grid
 spans only its own 84.94 x 76.95 um from its pins, so the top takes the larger share.
 

@@ -10,7 +10,7 @@ First runs
 
 The first complete runs of the top bench failed in ``resets`` and ``flush``. The interface then said
 that ports close at the 2nd rising edge after ``rst_n`` falls, which the reset synchronizer (two
-asynchronous and two plain stages, a fix of the second review) cannot give. We counted the edges from
+asynchronous and two plain stages, a fix of the second review) cannot give. The edges were counted from
 the RTL's structure and stated them per port in the interface: ready outputs take their last transfer at
 edge 3, the logic behind them resets at edge 4, and every port reopens at edge 10. The bench checks those
 edges exactly and fails one edge either way.
@@ -60,7 +60,7 @@ Mutants
 The first draw at the top left six survivors and the lane one. Each got a test: no macro reads as
 passed after a BIST abort, no new miss when pages that fit the micro-TLB are touched again, faults in
 both queue halves of one lane, a read response held by ``rready``, and a pop meeting a dropped operation
-in the lane's operation FIFO. Two top survivors remain, and we found no input that reaches them:
+in the lane's operation FIFO. Two top survivors remain, and no input that reaches them was found:
 
 - ``vagu_queue.v`` line 102, a map bit stuck at 1 in the end-marker test of lane 3's queue. It makes
   end markers mergeable. A marker's key is line 0 of its own tag, and line 0 hashes to bank 0 in both

@@ -1,7 +1,7 @@
 First placement of the lane
 ===========================
 
-We took the lane ``vagu_lane`` from its RTL through synthesis, floorplan, power grid, scan swap, global
+The lane ``vagu_lane`` went from its RTL through synthesis, floorplan, power grid, scan swap, global
 placement, scan stitching and detailed placement, at the full 909 ps clock. The run was made to size the
 lane's outline from its first synthesis and to find the RTL paths that are too long for the clock.
 

@@ -1,9 +1,9 @@
 Clock tree, routing and sign-off of the lane
 ============================================
 
-We took the placed lane ``vagu_lane`` through its clock tree, global and detailed routing, the ECO stage,
-the GDS merge and the hand-off views, and ran the whole sign-off four times. The first run showed four
-faults of the layout and its configuration. We mended them at their cause and ran again three times on
+The placed lane ``vagu_lane`` went through its clock tree, global and detailed routing, the ECO stage,
+the GDS merge and the hand-off views, and the whole sign-off ran four times. The first run showed four
+faults of the layout and its configuration. They were mended at their cause and the run repeated three times on
 the same final layout, once to record its figures in ``runs/signoff.csv``. The last run gave SIGNOFF PASS
 (``runs/vagu_lane_signoff.txt``).
 
@@ -35,7 +35,7 @@ Problems and fixes
 
 **Unread inputs.** The structure check found 24 inputs that nothing reads: the store bit and tag of the
 operation word (``seq_data[112]``, ``seq_data[120:115]``), index bits 63 to 48 (``vrf_data[63:48]``) and
-``test_mode``. The lane ports carry these by design, so we listed them under ``[[allow]]`` with their
+``test_mode``. The lane ports carry these by design, so they stand under ``[[allow]]`` with their
 reasons.
 
 **Ports without a buffer.** Fourteen ports met logic directly. The valid and credit inputs
@@ -50,7 +50,7 @@ Both peaks sat at the row ends beside the queue halves, at the register files' o
 rows end at 72.25 um and the nearest M5 strap stood 4.8 um short of that, so the last cells hung on the
 thin M1 and M2 rails from one side. The next peak was the index buffer itself (4.9 mV). Its Liberty gives
 1.345 pJ on each clock edge of both clock pins, which sign-off adds to the 1.5 mW of the limits, so each
-register file counts 7.5 mW. We set the core's M5 straps every 2.7 um with an offset that puts one
+register file counts 7.5 mW. The core's M5 straps stand every 2.7 um with an offset that puts one
 within 0.3 um of the end of those rows, and the straps over the macros every 1.35 um. The drop fell to
 0.49% (VDD) and 0.52% (VSS).
 
@@ -160,8 +160,8 @@ Power and IR drop at the gather stream
 
 The power and IR figures above came from the testbench's first run, random operations of one lane with
 no request into its queue at all. The specification takes the drop at the heavier of two loads, scan
-shift and the indexed gather stream with every lane and queue busy. Our scan shift estimate gives 4.0 mW
-for the lane, so the stream is the heavier. We added the run ``test=workload`` at the head of the lane's
+shift and the indexed gather stream with every lane and queue busy. The project's scan shift estimate gives 4.0 mW
+for the lane, so the stream is the heavier. The run ``test=workload`` was added at the head of the lane's
 runs and gave it to the power check, counted over its steady window alone (``stream_start_ns`` to
 ``stream_end_ns``, 2,935 cycles).
 
@@ -181,7 +181,7 @@ over all cell pins rose by about 17%, but both peaks stayed where they were, at 
 register files' clock buffer beside it, whose current does not depend on the traffic. The drop stays
 within the lane's 0.6% on both rails, so the grid was left as it is.
 
-We ran the whole sign-off three times on the unchanged final layout. The first run failed on ``record``
+The whole sign-off ran three times on the unchanged final layout. The first run failed on ``record``
 alone, since the power had moved by 2.7% and the run printed three new figures. The second renewed
 ``runs/signoff.csv`` with ``--record``, and the third, through ``make signoff-lane``, gave SIGNOFF PASS
 (``runs/vagu_lane_signoff.txt``).

@@ -1,7 +1,7 @@
 First placement of the top
 ==========================
 
-We took the top ``vagu`` through synthesis, floorplan, power grid and placement for the first time.
+The top ``vagu`` went through synthesis, floorplan, power grid and placement for the first time.
 The run was made to count the top's cells against the plan and to judge the width of the spine
 (design review R11).
 
@@ -80,7 +80,7 @@ The registers fall to the units as follows.
 Spine
 -----
 
-We counted the nets whose global routes cross the spine from west to east, at the quarter points of
+This record counts the nets whose global routes cross the spine from west to east, at the quarter points of
 the die, against the spine's tracks on each horizontal layer.
 
 .. list-table::
@@ -137,7 +137,7 @@ Findings
   its 2,800 um2, before their read multiplexers. Placement put 1,514 of them in the east strip and
   the rest in the north and south strips beside each lane's bank pins. The sequencer, the TAP and
   the memory BIST control ended in the spine.
-- On an earlier netlist of 35,106 cells we tried regions that held the registers of the TLB arbiter
+- On an earlier netlist of 35,106 cells, regions were tried that held the registers of the TLB arbiter
   and the AXI4-Lite registers in the north strip and those of the TAP and memory BIST control in
   the south strip. Setup fell from -85 ps to -204 ps and TNS doubled (-2,515 ps to -5,368 ps),
   because the logic of those units stayed with its sources in the spine. The regions were dropped.
@@ -153,7 +153,7 @@ Early sign-off
   the lane has a LEF and a Liberty but no GDS yet.
 - With entries for those ports added to a copy of the configuration and the lane as a stub of its
   ports, every early check passed (SIGNOFF PARTIAL) on an earlier netlist of 36,567 cells, and on
-  its placed layout made with our own early abstract of the lane, taps included.
+  its placed layout made with the project's own early abstract of the lane, taps included.
 
 Not run
 -------

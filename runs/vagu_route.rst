@@ -1,7 +1,7 @@
 Top from placement to a routed GDS
 ==================================
 
-We took the top ``vagu`` from its first placement to a routed, filled database and a GDS with the eight
+The top ``vagu`` went from its first placement to a routed, filled database and a GDS with the eight
 lanes merged in. The lanes stood as the lane's own final views (abstract, netlist, parasitics, slow,
 typical and fast timing models, GDS) from its routed database, whose own sign-off run had passed. The
 sign-off command first ran in whole on the layout before port buffers were added, and again on the

@@ -13,7 +13,7 @@ with_output_to_variable route_log {
 puts $route_log
 
 # SPINE
-# The spine lies between the two lane rows. We count the nets whose guides cross it from west to
+# The spine lies between the two lane rows. The script counts the nets whose guides cross it from west to
 # east on each horizontal layer, at the centre and at the quarter points, against its tracks there.
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
