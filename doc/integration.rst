@@ -11,8 +11,8 @@ Clocks
 
 - ``clk`` arrives at the southwest corner from the core's clock spine, and ``aclk`` beside it. The block's
   insertion from the ``clk`` pin to its registers, lanes included, is at most 590 ps. The project's flat measurement
-  gives 471 to 505 ps at SS for the latest register and 44 to 45 ps of skew over every ``clk`` register of
-  both levels (``runs/vagu_route.rst``, ``make measure-clock``). The Liberty views carry the measured
+  gives 525.5 ps at SS for the latest register and 52.8 ps of skew over every ``clk`` register of
+  both levels on the signed-off layout (``runs/vagu_route.rst``, ``make measure-clock``). The Liberty views carry the measured
   figure, to which the core balances its side.
 - ``aclk`` comes from the core's clock generator as ``clk`` divided by two, with its rising edges on every
   other rising edge of ``clk``. The block times every AXI4-Lite port against ``aclk`` and the crossing into
@@ -68,8 +68,8 @@ analysis assumes are listed in ``signoff/vagu.bumps.toml``. M9 and M8 carry alte
 of 2 um, 1 um apart, over the whole block, and the top routes to M7.
 The static drop limit of 3% at 1.25 times the heavier load is shared as 1.8% at the top and 0.6% in each
 lane at 1.0 times. A lane draws 27.9 mW on the indexed gather stream and drops 0.49% on VDD and 0.52% on
-VSS (``runs/vagu_lane_route.rst``). The whole block draws 245.8 mW on its workload at the typical corner, and
-its top drops 1.37% on VDD and 1.23% on VSS from the bumps (``runs/vagu_route.rst``).
+VSS (``runs/vagu_lane_route.rst``). The whole block draws 246.4 mW on its workload at the typical corner, and
+its top drops 1.68% on VDD and 1.29% on VSS from the bumps (sign-off run E, ``runs/vagu_route.rst``).
 
 Duties of the neighbours
 ------------------------

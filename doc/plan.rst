@@ -91,15 +91,15 @@ entries, not in ``runs/``), so ``TLB_ENTRIES`` is 24, the largest accepted size,
 comes nearest to the estimate. At 24 entries the lane synthesizes to 11,277 cells, 4,414 of them registers,
 about 56% of the estimate (``runs/vagu_lane_place.rst``).
 
-The top synthesizes to 36,364 cells, 15,376 of them registers, against the requirement's estimate of
-16,000 cells (``runs/vagu_route.rst``). The credit buffers that the loops below need hold most of the
-registers:
+The top synthesizes to 35,765 cells (35,757 by the sign-off size figure), 15,376 of them registers,
+against the requirement's estimate of 16,000 cells (``runs/vagu_route.rst``). The credit buffers that the
+loops below need hold most of the registers:
 
 - the bank slices' 64 entries of 87 bits, 5,568 flops
 - the coalescer's lane FIFOs, 64 entries of 43 bits, 2,752 flops
 - the register-file slices' 16 skid entries of 64 bits, 1,024 flops
 
-The top is therefore 2.3 times the requirement's estimate and 14% above the specification's ceiling of
+The top is therefore 2.2 times the requirement's estimate and 12% above the specification's ceiling of
 32,000 cells, a miss that stands. The buffers stay, because each is sized by its credit loop and a
 smaller one loses throughput (design review R1).
 
@@ -108,7 +108,7 @@ figure                          lane                                top
 ==============================  ==================================  ===================================
 planning estimate               20,000 cells at 16 entries          16,000 cells (requirement), 24,900
                                                                     (own count)
-synthesis                       11,277 cells, 4,414 registers,      36,364 cells, 15,376 registers
+synthesis                       11,277 cells, 4,414 registers,      35,765 cells, 15,376 registers
                                 24 entries                          (``runs/vagu_route.rst``)
                                 (``runs/vagu_lane_place.rst``)
 ceiling                         40,000 cells                        32,000 cells
@@ -700,9 +700,9 @@ figure                                 at 1.0 times                  limit   sou
 lane, gather stream, 27.9 mW           0.49% VDD, 0.52% VSS          0.6%    ``runs/vagu_lane_route.rst``
 lane, 1.25 times the gather stream     0.65%                         0.75%   ``runs/vagu_lane_route.rst``
 top, first grid, bumps as sources      6.10% VDD, 4.95% VSS          1.8%    ``runs/vagu_route.rst``
-top, final grid, 245.8 mW              1.37% VDD, 1.23% VSS          1.8%    ``runs/vagu_route.rst``
-top, 1.25 times                        1.71%                         2.25%   ``make measure-ir``
-both levels, 1.25 times                2.37%                         3%      ``make measure-ir``
+top, final grid, 246.4 mW (run E)      1.68% VDD, 1.29% VSS          1.8%    ``runs/vagu_route.rst``
+top, 1.25 times                        2.10%                         2.25%   ``make measure-ir``
+both levels, 1.25 times                2.75%                         3%      ``make measure-ir``
 =====================================  ============================  ======  ===========================
 
 Both lane peaks sit at the index buffer and at the register files' clock buffer beside it, whose current

@@ -132,7 +132,7 @@ without its macros or lanes.
      - ``vagu_route.rst`` (IR 1.63% VDD, 1.97% VSS)
    * - routed, final supply grid
      - top
-     - GDS, whole sign-off run D (no verdict when recorded), partial run of power and ir
+     - GDS, whole sign-off run D (stopped after 4 h without a verdict), partial run of power and ir
      - +37.1
      - 0
      - +8.7
@@ -146,6 +146,36 @@ without its macros or lanes.
      - +40.2
      - 0
      - +8.4
+     - 
+     - 
+     - 
+     - ``vagu_route.rst``, ``make measure``
+   * - lane and top rebuilt by ``make`` into an empty build folder
+     - lane
+     - GDS, whole sign-off run, SIGNOFF PASS, record within 2%
+     - +121.3
+     - 0
+     - +8.8
+     - 0
+     - 0
+     - 
+     - ``vagu_lane_signoff.txt``
+   * - final layout, rebuilt, run E
+     - top
+     - GDS, whole sign-off run E, SIGNOFF PASS
+     - +36.5
+     - 0
+     - +6.9
+     - 207 tracks, none where a layer has no track
+     - 0 (router), DRC pass (run E)
+     - 11,887
+     - ``vagu_route.rst``, ``vagu_signoff.txt`` (IR VDD 1.68%, VSS 1.29%; flow's routed setup +33.9, hold +8.1)
+   * - flat, top and lanes, signed-off layout
+     - both
+     - timing of run E's and the lane's sign-off netlists and parasitics
+     - +31.9
+     - 0
+     - +6.8
      - 
      - 
      - 

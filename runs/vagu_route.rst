@@ -4,9 +4,11 @@ Top from placement to a routed GDS
 The top ``vagu`` went from its first placement to a routed, filled database and a GDS with the eight
 lanes merged in. The lanes stood as the lane's own final views (abstract, netlist, parasitics, slow,
 typical and fast timing models, GDS) from its routed database, whose own sign-off run had passed. The
-sign-off command first ran in whole on the layout before port buffers were added, and again on the
-layout described here, after the reset bypass fix (C1 in the design review) and the channel fix (section
-Sign-off). Each RTL change ran synthesis and every later stage again.
+sign-off command first ran in whole on the layout before port buffers were added, and again on later
+layouts, after the reset bypass fix (C1 in the design review), the channel fix and the new supply grid
+(section Sign-off). Each RTL change ran synthesis and every later stage again. The figures below are of
+the final layout as ``make`` rebuilt it into an empty build folder (both levels, synthesis to GDS), on
+which the whole sign-off run E passed (SIGNOFF PASS).
 
 What ran
 --------
@@ -20,7 +22,8 @@ What ran
 - The scan shift simulation through all 64 chains, the chain report and the reset check, on the top's
   routed netlist with the lane's final netlist.
 - Memory BIST through the TAP on both levels' final netlists (``make bist-netlist``).
-- The early sign-off run on the synthesized netlist and on the placed DEF, and two whole sign-off runs.
+- The early sign-off run on the synthesized netlist and on the placed DEF, and five whole sign-off runs,
+  the last of which (E) passed.
 
 Floorplan
 ---------
@@ -184,15 +187,21 @@ unit in the same way.
      - insertion, latest (ps)
      - skew (ps)
    * - slow
-     - 486.1
-     - 478.2
-     - 511.3
-     - 39.7
+     - 498.0
+     - 496.2
+     - 525.5
+     - 52.8
+   * - fast
+     - 336.2
+     - 331.5
+     - 365.2
+     - 45.1
 
-These are from ``make measure-clock`` on the final layout (flat sessions of the flow's final netlist and
-parasitics). The insertion is 61 ps over the 450 ps target and under the 590 ps limit, and the skew is
-inside the 60 ps target. The layout before the supply grid was rebuilt read 485.6 ps and 31.6 ps, and one
-with a trunk buffer every 50 um had been 514 to 544 ps.
+These are from ``make measure-clock`` on the final layout (flat sessions of the netlists and parasitics of
+both levels' sign-off runs, run E for the top). The insertion is 75.5 ps over the 450 ps target and under
+the 590 ps limit, and the skew is inside the 60 ps target. The same layout before the rebuild, timed with
+the flow's parasitics, read 511.3 ps and 39.7 ps; the layout before the supply grid was rebuilt read
+485.6 ps and 31.6 ps, and one with a trunk buffer every 50 um had been 514 to 544 ps.
 
 Supply grid
 -----------
@@ -258,47 +267,54 @@ Results
      - setup fast
      - hold fast
    * - tree, before repair
-     - -104.9
-     - -64.3
-     - +157.3
-     - -60.8
+     - -89.5
+     - -55.7
+     - +140.2
+     - -52.2
    * - tree, after repair
-     - +36.1
-     - +27.7
-     - +200.3
-     - +6.0
+     - +35.3
+     - +25.3
+     - +197.6
+     - +5.1
    * - global route, before repair
-     - -54.2
-     - +14.9
-     - +178.7
-     - -24.4
+     - -59.9
+     - +25.1
+     - +190.5
+     - -17.7
    * - global route, after repair
-     - +38.6
-     - +35.4
-     - +194.0
-     - +6.5
+     - +24.4
+     - +21.0
+     - +188.3
+     - +7.6
    * - routed, extracted
-     - +37.1
-     - +23.8
-     - +217.6
-     - +8.7
-   * - flat, top and lanes (func)
-     - +40.2
-     - +23.9
-     - +228.8
-     - +8.4
+     - +33.9
+     - +21.0
+     - +212.1
+     - +8.1
+   * - sign-off run E (worst mode)
+     - +36.5
+     - +20.9
+     - +212.8
+     - +6.9
+   * - flat, top and lanes (worst mode)
+     - +31.9
+     - +20.9
+     - +212.8
+     - +6.8
 
-``make measure-flat-timing`` timed every mode flat at the slow and fast corners, with the flow's final
-netlist and parasitics of the top (the top's own sign-off run had not finished, so the script's comparison
-column for the top is empty): worst setup +40.2 ps (func, ``tlb_rsp_valid`` into the TLB arbiter), 2.5 ps
-under the top's own sign-off figure of run D (+42.7 ps, read from its setup reports), and worst hold +8.4
-ps (``scan_in[56]`` into a bank slice), 0.2 ps under run D's +8.6 ps.
+``make measure-flat-timing`` timed every mode flat at the slow and fast corners, with the netlists and
+parasitics of both levels' sign-off runs, and compared each figure with the levels' own reports: worst
+setup +31.9 ps (func, capture and bist, ``bank_ready[2]`` into a bank slice), 4.6 ps under the top's own
++36.5 ps, and worst hold +6.8 ps (shift, ``scan_in[39]`` into the memory BIST select synchronizer),
+0.1 ps under the top's +6.9 ps. The flat worst paths all lie at the top; the lane's own figures (setup
++121.3 ps, hold +8.8 ps) stand above them, and the script does not split flat paths by level.
 
 Layout times the functional mode with ``scan_en`` and ``test_mode`` free. Every TNS after repair is 0. The
 ECO stage found nothing to mend: no setup or hold miss and no slew, capacitance or fanout violation, so the
-routed database is the final one. Each relayout of this session moved the placement a little, and the
+routed database is the final one. Each relayout moved the placement a little, and the
 flow's routed setup went from +54.3 ps (the layout before the grid work) to +21.7 ps (new M8 and M9 mesh)
-and +37.1 ps (the final grid), with nothing else changed.
+and +37.1 ps (the final grid), with nothing else changed. The rebuild of the same commit on another
+machine gave +33.9 ps.
 
 .. list-table::
    :header-rows: 1
@@ -310,18 +326,20 @@ and +37.1 ps (the final grid), with nothing else changed.
    * - strips west, east, north, south; spine; channels
      - 42.23, 54.20, 22.68, 15.66 um; 44 um; 11.97 um
    * - top cells after synthesis
-     - 35,759 (15,376 registers)
+     - 35,757 (15,376 registers; sign-off's size figure of run E)
    * - top cells routed (taps, fillers and the lanes left out)
-     - 84,425, of them 9,137 hold buffers, 1,627 clock buffers and 398 port buffers, 11.5% SLVT
-       (``make measure-floorplan``)
+     - 85,669 (``make measure-floorplan``; sign-off's placed_cells), of them 9,301 hold buffers, 1,570
+       clock tree buffers and 395 port buffers (counted by instance name in the final DEF), 12.3% SLVT
    * - global route overflow
-     - 115 tracks on 115 gcell edges after the last pass, none short of tracks
+     - 207 tracks on 199 gcell edges in the last congestion report, at most 3 on one edge, none where a
+       layer has no track; no area above 100% of what detailed routing can fill
    * - detailed route violations
-     - 0 (router's checker), wire 930 mm on M2 to M7
+     - 0 (router's checker), wire 941.7 mm on M2 to M7
    * - scan chains
      - 64, 789 to 791 flops, 67 lockup latches
    * - run time, floorplan to GDS
-     - about 6 minutes (8 threads), peak 3.2 GB at routing
+     - about 3 minutes from floorplan to GDS (8 threads), peak 3.2 GB at routing; the lane took under a
+       minute from synthesis to its views
 
 Sign-off
 --------
@@ -331,8 +349,8 @@ with the port entries added to ``signoff/vagu.toml``: the scan ports at 0.273 ns
 3.0 ns in shift, the TAP ports at 10 ns, a driver for the clocks and resets, and the functional budgets
 repeated for shift. The lane's own whole run had passed before the top's, on the GDS that the top merges.
 
-The command then ran in whole four times on the top. None reached a verdict. The excerpts are in
-``vagu_signoff.txt``.
+The command ran in whole five times on the top. The first four reached no verdict; the fifth, E, passed
+(SIGNOFF PASS). The excerpts are in ``vagu_signoff.txt``.
 
 .. list-table::
    :header-rows: 1
@@ -365,8 +383,18 @@ The command then ran in whole four times on the top. None reached a verdict. The
        1,152 windows), grid, placement, macros, parasitics, electrical (37 of 37), slack (84 of 84: setup
        +42.7 ps SS, hold +8.6 ps FF), corners (17 of 17), crossings (13 of 13) and power passed; the VDD
        drop read 1.37% (9.6 mV); the timing audits of the modes ran one after another, 27 to 32 minutes each
-     - running when this record was written, with the VSS drop, routing, clocks, sdc, constrained,
-       exceptions, levels, goals, faults and record still to come
+     - stopped after 4 h without a verdict, with the VSS drop, routing, clocks, sdc, constrained,
+       exceptions, levels, goals, faults and record still to come, when its process ended
+   * - E
+     - final layout, rebuilt by ``make`` into an empty build folder, ``-j 10 --record``
+     - SIGNOFF PASS, 29 checks passed in 2 h 56 min: slack 84 of 84 (setup +36.5 ps SS from
+       ``bank_ready[2]`` into a bank slice, hold +6.9 ps FF from ``scan_in[39]`` into the memory BIST select
+       synchronizer), DRC (231 of 1,152 windows, 0 violations), LVS, ir (VDD 1.68%, 11.8 mV; VSS 1.29%,
+       9.0 mV, both at clock buffers of the top, in the west and east strips), power (246.4 mW, of it
+       222.8 mW in the lanes), crossings 13 of 13, clocks 44 of 44, sdc 40 of 40, constrained 33 of 33,
+       exceptions, routing, levels, goals; record not applicable, since ``--record`` wrote the figures
+     - its 17 figures stand in ``runs/signoff.csv``; the lane's whole run, just before it on the same
+       rebuild, passed again with its record within 2%
 
 Layout had timed the functional mode with ``test_mode`` held at 0, so repair never saw the pin's reset
 through the test bypass, which capture and shift time. ``constraints/vagu/layout.sdc`` now leaves
@@ -397,30 +425,44 @@ The supply grid was then rebuilt (section Supply grid) and the top laid out agai
 that final layout. Alongside it, on the same layout:
 
 - ``--only power,ir``: power passed (4 of 4, 245.8 mW, of it 222.8 mW in the lanes), and ir passed: 1.37% on VDD (9.6 mV) and 1.23% on VSS (8.6 mV), both worst at clock buffers of the top, no longer at the lanes. ``make measure-ir`` on these figures, with ``MEASURE_TOP_SIGNOFF`` set to its output folder, read 1.71% for the top and 0.65% for the lane at 1.25 times the heavier load (the functional workload; shift is 0.144 of it), 2.37% together against 3%.
-- Outside the command: ``make measure-clock measure-floorplan`` (section Clock, and 11.5% SLVT at the
-  top, 4.5% in the lane, channels 11.970 um), the scan shift through all 64 chains and the chain report
+- Outside the command, on that layout before the rebuild: ``make measure-clock measure-floorplan`` (511.3
+  ps and 39.7 ps, 11.5% SLVT at the top, 4.5% in the lane, channels 11.970 um), the scan shift through all 64 chains and the chain report
   (64 chains of 789 to 791 flops, 0.25%), the reset check (0 of 26 control bits unknown, on the RTL and
   on the final netlists), and memory BIST through the TAP on both levels' final netlists
   (``make bist-netlist``: build 556 s, mbist in 145 s, 1,549 cycles; mbist_faults in 71 s, fail bits
   006008, the three macros with stuck bits) all passed.
 
+On the rebuilt final layout, after run E:
+
+- ``make measure``: clock insertion 525.5 ps and skew 52.8 ps (section Clock), flat timing +31.9 ps setup
+  and +6.8 ps hold (section Results), IR 2.10% for the top and 0.65% for the lane at 1.25 times the heavier
+  load (the functional workload), 2.75% together against 3%, and 12.3% SLVT at the top, 4.5% in the lane,
+  lane utilization 54.0%, channels 11.970 um. All passed.
+- The scan shift through all 64 chains and the chain report on the top's final netlist with the lane's
+  (64 chains of 789 to 791 flops, 0.25%), the lane's 8 chains (551 to 552, 0.18%), the reset check (0 of
+  26 control bits unknown at the top, 0 of 14 in the lane, on the RTL and the final netlists) and memory
+  BIST through the TAP on both levels' final netlists (mbist in 52 s, 1,549 cycles; mbist_faults in 29 s,
+  fail bits 006008) passed.
+
 What failed or went unchecked
 -----------------------------
 
-- No whole run has reached a verdict on the top, so the top is not signed off. Run D had not finished
-  routing, clocks, sdc, constrained, exceptions, levels, goals, faults and record on the final layout when
-  this record was written, and its VSS drop came from the partial run alongside it. The record
-  (``runs/signoff.csv``) holds no figures of the top.
 - The IR feed points assume a 16 um pad at each bump with cuts onto the M9 straps of its rail beneath it
   (``doc/integration.rst``). A single feed point a bump was not tried on this grid.
 - The IR check draws each lane's current at the centres of its M6 supply pins, and the grid over the lanes
   is shaped for that: a strap pair over each lane's middle. The lanes' own drop (0.49% and 0.52%) is
   judged by their own run from their pins.
-- The flow's global route ends with 115 tracks of overflow on 115 gcell edges, none short of a track,
-  and the detailed route with no violation.
-- The top holds 84,425 cells after routing, against 35,759 after synthesis. Most of the growth is
-  placement buffers on the long lane and strip wires and 9,137 hold buffers. The size check counts the
-  synthesized netlist's logic cells and passed in run D.
-- Hold at the fast corner is +8.6 ps at sign-off, from ``s_axi_araddr[11]`` into the AXI4-Lite registers.
-- Flat timing ran on the flow's parasitics of the top, not on sign-off's extraction, since run D had not
-  finished.
+- The top's VDD drop of 1.68% leaves 0.12 points of its 1.8% share; at 1.25 times, 2.10% of the 2.25%
+  that the top may take.
+- The flow's global route ends with 207 tracks of overflow on 199 gcell edges, none where a layer has no
+  track, and the detailed route with no violation.
+- The top holds 85,669 cells after routing, against 35,757 after synthesis. Most of the growth is
+  placement buffers on the long lane and strip wires and 9,301 hold buffers. The size check counts the
+  synthesized netlist's logic cells and passed in run E.
+- Hold at the fast corner is +6.9 ps at sign-off and +6.8 ps flat, from ``scan_in[39]`` into the memory
+  BIST select synchronizer.
+- The layout does not repeat bit for bit on another machine: the rebuild of the same commit moved the
+  flow's routed setup from +37.1 to +33.9 ps and the top's SLVT share from 11.5% to 12.3%. Run E judged
+  the rebuilt layout.
+- DRC ran on 231 of the die's 1,152 windows, the sample that the command draws; the other windows were
+  not checked.
