@@ -89,9 +89,12 @@ $(LANE)/views/vagu_lane_%.lib: $(LANE)/views/vagu_lane.lef
 	VIEW=$* $(call run_layout,flow/vagu_lane/views.tcl,$(LANE)/views/$*.log)
 
 # SIGN-OFF
-# One whole run at a time on this machine.
+# One whole run at a time on this machine. With nothing open, a run is made with the release bars.
+SIGNOFF_JOBS ?= 10
+SIGNOFF_ARGS ?= --release
+
 signoff-lane: $(LANE)/final/final.gds views-lane
-	signoff run signoff/vagu_lane.toml --out build/signoff/vagu_lane
+	signoff run signoff/vagu_lane.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff/vagu_lane
 
 # CONTINUOUS INTEGRATION
 # Synthesis through global placement and scan stitching. The stages stop on an unconstrained endpoint, a

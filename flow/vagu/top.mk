@@ -150,7 +150,7 @@ early-top-placed: $(TOP)/detail_place/detail_place.odb
 # SIGN-OFF
 # One whole run at a time on this machine, after the lane's own.
 signoff-top: $(TOP)/final/final.gds
-	signoff run signoff/vagu.toml --out build/signoff/vagu
+	signoff run signoff/vagu.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff/vagu
 
 # PICTURES
 pictures-top: runs/vagu_place.png runs/vagu_place_congestion.png runs/vagu_place_paths.txt runs/vagu.png
