@@ -66,10 +66,97 @@ in the lane's operation FIFO. Two top survivors remain, and no input that reache
   end markers mergeable. A marker's key is line 0 of its own tag, and line 0 hashes to bank 0 in both
   hash modes, so lane 3's queue never holds a request that could match it.
 - ``vagu_crossbar.v`` line 159, ``!bank_present[b]`` stuck at 1 in the marker logic. It keeps
-  ``marker_armed[b]`` set while bank ``b`` still has a request and no credit. A slot is cleared only in a
-  cycle where its bank has credit, and ``marker_armed`` clears in that cycle in both versions, so no
-  output differs. A bounded equivalence check of the crossbar alone agreed for 6 cycles; induction did
-  not finish in 10 minutes, so this is not proved.
+  ``marker_armed[b]`` set while bank ``b`` still has a request and no credit. The mutant is proved
+  equivalent to the RTL under the coalescer's handshake (below), so no test can kill it.
+
+Crossbar marker proof
+~~~~~~~~~~~~~~~~~~~~~
+
+``make prove-crossbar-marker`` copies ``rtl/vagu_crossbar.v`` with line 159 changed, and stops unless
+it finds that line exactly once. SymbiYosys with Yices then proves the copy equal to the RTL by
+k-induction. The miter in ``tests/formal/crossbar_marker/`` drives both copies from the same inputs and
+asserts in every step that ``merge_ready``, ``xbar_valid``, ``xbar_data`` and ``empty`` are equal. The
+outputs alone are not inductive, so the miter also asserts an invariant that relates the two copies:
+
+- every register other than ``marker_armed`` is equal in both, the clock gates' latches included;
+- the original's ``marker_armed`` bits are a subset of the mutant's, and a bit set in the mutant alone
+  belongs to a bank with a pending slot;
+- after reset every pending slot has exactly one bank, and no slot is pending while ``group_valid`` is
+  low.
+
+Such a slot leaves only in a cycle where its bank has credit, and both copies clear ``marker_armed``
+in that cycle. Until then the slot holds ``group_done`` low in both, and ``send`` is the same because
+the original's ``bank_present | marker`` equals ``bank_present | marker_armed``.
+
+The proof assumes:
+
+- ``rst`` in the first cycle, and both copies starting from one power-up state, since reset leaves the
+  slots, the group fields and the output data as they were;
+- ``scan_en`` low;
+- ``merge_valid`` only together with ``merge_ready``, which the coalescer's ``fire`` term gives;
+- inputs that change only after a rising clock edge.
+
+The coalescer assumption cannot be dropped. In a directed simulation of both copies (not kept), 128
+requests to bank 0 with no credit returned, then a last group with a slot in bank 0, then a group
+offered while ``merge_ready`` was low that moved the slot to bank 1, left ``merge_ready`` at 1 in the
+RTL and at 0 in the mutant.
+
+The clock gates stay in the miter, so the solver takes two steps per cycle and models their latches.
+The library gate cell is replaced by a behavioural model (``icg.v``) because the kit's model is built
+on a user-defined primitive that the formal tools cannot read. The model has the kit cell's function: a
+latch open while the clock is low takes ``ENA | SE``, and the gated clock is the clock ANDed with the
+latch.
+
+The runs below are tasks of ``crossbar_marker.sby``. ``prove-crossbar-marker`` runs ``cover`` and
+``proof``, and ``prove-crossbar-marker-bad`` runs ``bad`` on a copy with ``marker[b] = 1'b0`` (from
+``tests/cases/crossbar_marker_cleared.txt``) and passes only on a failed output assertion with a trace.
+``state`` and ``plain`` were run by hand (``sby -f -d build/formal/crossbar_marker/TASK
+tests/formal/crossbar_marker/crossbar_marker.sby TASK``). Times are wall clock at ``nice -n 19`` on the
+shared machine, with two solver processes for ``proof``, and give the range of two runs where there
+were two.
+
+.. list-table::
+   :header-rows: 1
+
+   * - task
+     - asserted
+     - depth (steps)
+     - result
+     - time
+   * - ``proof``
+     - outputs and the invariant
+     - 4 (2 cycles)
+     - base case and induction pass
+     - 60 to 72 s (118 to 139 s CPU)
+   * - ``cover``
+     - none
+     - 10
+     - an end marker sent at step 3, a request at step 5
+     - 4 s
+   * - ``bad``
+     - outputs and the invariant
+     - 16, base case
+     - fails at step 5 on ``output_valid``
+     - 81 to 92 s
+   * - ``state``
+     - outputs and equal registers
+     - 8, induction
+     - fails on ``output_ready``
+     - 6 s
+   * - ``plain``
+     - outputs
+     - 8, induction
+     - fails on ``output_ready`` and ``output_valid``
+     - 5 s
+
+In the ``bad`` trace a last group with requests in six slots, none of them in banks 0 and 4, is taken at
+the first rising edge after reset. The RTL then sends end markers to banks 0 and 4 and the copy does not
+(``xbar_valid`` 11111111 against 11101110). The ``state`` failure is the unreachable state that the
+marker relation excludes: the mutant alone has ``marker_armed[1]`` set, bank 1 has no credit and no
+pending slot, so only the mutant holds ``group_done`` low.
+
+The credit counters and output registers are mapped to flops (``memory_map``) before the proof. Kept as
+memories, the base case had not finished after 20 minutes.
 
 Not checked
 -----------
