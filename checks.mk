@@ -76,22 +76,90 @@ xcheck-top-bad: $(CELL_MODELS)
 		|| { echo "the reset check failed for another reason"; exit 1; }; \
 	echo "refused as it should be"
 
+# CHAIN DESCRIPTION
+# Every chain of each level for the test program, from the final netlists and DEFs. The resets are held
+# apart from the constraints: rst_n and axi_rst_n high, so that capture sees the function, and trst_n low,
+# which keeps the TAP in Test-Logic-Reset and memory BIST unowned. A lane alone holds its BIST inputs low.
+CHAINS_DIR := build/handoff/chains
+CHAIN_LEFS := $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+CHAIN_SCRIPTS := scripts/chain_description.py scripts/scan_chains.py
+LANE_CHAIN_ARGS := --top vagu_lane --chains 8 --shift-sdc constraints/vagu_lane/shift.sdc \
+	--capture-sdc constraints/vagu_lane/capture.sdc --scan-clock clk --hold rst_n=1 --hold bist_own=0 \
+	--hold bist_start=0
+TOP_CHAIN_ARGS := --top vagu --chains 64 --shift-sdc constraints/vagu/shift.sdc \
+	--capture-sdc constraints/vagu/capture.sdc --scan-clock clk --scan-clock aclk --hold rst_n=1 \
+	--hold axi_rst_n=1 --hold trst_n=0 --hold tck=0
+
+.PHONY: chain-description scan-shift-lane-swapped
+
+chain-description: $(CHAINS_DIR)/vagu.chains $(CHAINS_DIR)/vagu_lane.chains
+
+# The lane's views stage writes its final netlist, and each final database its DEF.
+$(CHAINS_DIR)/vagu_lane.chains: $(CHECK_LANE)/views/vagu_lane.lef $(CHECK_LANE)/final/final.odb $(CHAIN_SCRIPTS) \
+		constraints/vagu_lane/shift.sdc constraints/vagu_lane/capture.sdc
+	@mkdir -p $(@D)
+	python3 scripts/chain_description.py write $(LANE_CHAIN_ARGS) --def build/vagu_lane/final/final.def \
+		$(addprefix --lef ,$(CHAIN_LEFS)) --output $@ build/vagu_lane/views/vagu_lane.v
+
+$(CHAINS_DIR)/vagu.chains: $(CHECK_TOP)/final/final.odb $(CHECK_LANE)/views/vagu_lane.lef $(CHECK_LANE)/final/final.odb \
+		$(CHAIN_SCRIPTS) constraints/vagu/shift.sdc constraints/vagu/capture.sdc
+	@mkdir -p $(@D)
+	python3 scripts/chain_description.py write $(TOP_CHAIN_ARGS) --def build/vagu/final/final.def \
+		--def build/vagu_lane/final/final.def $(addprefix --lef ,$(CHAIN_LEFS)) --output $@ \
+		build/vagu/final/final.v build/vagu_lane/views/vagu_lane.v
+
+# Runs on other netlists than the final ones describe them afresh, without placement.
+SCAN_LANE_CHAINS ?= $(CHECKS)/chains/vagu_lane.chains
+SCAN_TOP_CHAINS ?= $(CHECKS)/chains/vagu.chains
+
+$(CHECKS)/chains/vagu_lane.chains: FORCE
+	@mkdir -p $(@D)
+	@python3 scripts/chain_description.py write $(LANE_CHAIN_ARGS) --output $@ $(SCAN_LANE_NETLIST)
+
+$(CHECKS)/chains/vagu.chains: FORCE
+	@mkdir -p $(@D)
+	@python3 scripts/chain_description.py write $(TOP_CHAIN_ARGS) --output $@ $(SCAN_TOP_NETLIST) $(SCAN_TOP_LANE_NETLIST)
+
 # SCAN SHIFT
-# scan_shift(top, chains, clock ports, work folder, netlists)
-# Every clock port takes the shift clock, so the interface clock runs undivided as it does in shift.
+# scan_shift(top, chains, clock ports, work folder, netlists, chain description)
+# Every clock port takes the shift clock, so the interface clock runs undivided as it does in shift. With a
+# chain description, its shift settings drive the ports instead, and every flop it names is read after each
+# shift edge.
 scan_shift = { rm -rf $(4) && mkdir -p $(4) \
-	&& python3 scripts/scan_shift.py prepare --top $(1) --chains $(2) $(addprefix --clock ,$(3)) --work $(4) $(5) \
-	&& printf '%s\n' $(CELL_MODELS) $(5) $(MACRO_MODELS) $(4)/scan_chains_pkg.sv $(4)/scan_dut.sv \
-		tests/scan/scan_shift_tb.sv > $(4)/files.f \
+	&& python3 scripts/scan_shift.py prepare --top $(1) --chains $(2) $(addprefix --clock ,$(3)) --work $(4) \
+		$(addprefix --description ,$(6)) $(5) \
+	&& printf '%s\n' $(CELL_MODELS) $(5) $(MACRO_MODELS) $(4)/scan_chains_pkg.sv $(4)/scan_flops.sv \
+		$(4)/scan_dut.sv tests/scan/scan_shift_tb.sv > $(4)/files.f \
 	&& { $(call check_simulate,$(4)/files.f,scan_shift_tb,$(4)/sim.log); \
 		python3 scripts/scan_shift.py verdict --work $(4) --log $(4)/sim.log --status $$? --label $(1) \
 			--report $(4)/report.txt; }; }
 
-scan-shift-lane: $(CELL_MODELS) $(CHECK_LANE)/scan_stitch/scan_stitch.odb
-	@$(call scan_shift,vagu_lane,8,clk,$(CHECKS)/scan_shift_lane,$(SCAN_LANE_NETLIST))
+scan-shift-lane: $(CELL_MODELS) $(CHECK_LANE)/scan_stitch/scan_stitch.odb $(SCAN_LANE_CHAINS)
+	@$(call scan_shift,vagu_lane,8,clk,$(CHECKS)/scan_shift_lane,$(SCAN_LANE_NETLIST),$(SCAN_LANE_CHAINS))
 
-scan-shift-top: $(CELL_MODELS)
-	@$(call scan_shift,vagu,64,clk aclk,$(CHECKS)/scan_shift_top,$(SCAN_TOP_NETLIST) $(SCAN_TOP_LANE_NETLIST))
+scan-shift-top: $(CELL_MODELS) $(SCAN_TOP_CHAINS)
+	@$(call scan_shift,vagu,64,clk aclk,$(CHECKS)/scan_shift_top,$(SCAN_TOP_NETLIST) $(SCAN_TOP_LANE_NETLIST), \
+		$(SCAN_TOP_CHAINS))
+
+# A copy of the lane's description with two neighbouring flops of one chain traded must fail on exactly
+# those two, while every chain still flushes at its length.
+SWAP_CASE := tests/cases/scan_chain_swap.txt
+SWAP_WORK := $(CHECKS)/scan_shift_lane_swapped
+
+scan-shift-lane-swapped: $(CELL_MODELS) $(CHECK_LANE)/scan_stitch/scan_stitch.odb $(SCAN_LANE_CHAINS) $(SWAP_CASE)
+	@mkdir -p $(SWAP_WORK)
+	@python3 scripts/chain_description.py swap --case $(SWAP_CASE) --output $(SWAP_WORK)/vagu_lane.chains \
+		$(SCAN_LANE_CHAINS)
+	@if $(call scan_shift,vagu_lane,8,clk,$(SWAP_WORK)/run,$(SCAN_LANE_NETLIST),$(SWAP_WORK)/vagu_lane.chains); then \
+		echo "the scan shift check passed a description with two flops traded"; exit 1; fi; \
+	chain=$$(awk '$$1 == "chain" {print $$2}' $(SWAP_CASE)); \
+	set -- $$(awk '$$1 == "swap" {print $$2, $$3}' $(SWAP_CASE)); \
+	log=$(SWAP_WORK)/run/sim.log; grep "^FLOP WRONG\|^FLOPS $$chain " $$log; \
+	grep -q "^FLOP WRONG chain $$chain position $$1 " $$log && grep -q "^FLOP WRONG chain $$chain position $$2 " $$log \
+		&& test $$(grep -c "^FLOP WRONG" $$log) -eq 2 && test $$(grep -c "^FLOPS .* FAIL$$" $$log) -eq 1 \
+		&& test $$(grep -c "^CHAIN .* PASS$$" $$log) -eq 8 \
+		|| { echo "the scan shift check failed for another reason"; exit 1; }; \
+	echo "refused as it should be, on the two traded flops of chain $$chain alone"
 
 # scan_shift_bad(top, chains, clock ports, work folder, netlist, other netlists)
 # A copy with one flop's scan enable tied low in chain 2 must fail in that chain alone.

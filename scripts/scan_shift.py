@@ -5,9 +5,11 @@ import os
 import re
 import sys
 
+import chain_description
 import scan_chains
 
 BALANCE_LIMIT = 0.05
+IDENTIFIER = re.compile(r"^[A-Za-z_][A-Za-z0-9_$]*$")
 
 
 def fail(message):
@@ -32,6 +34,9 @@ def prepare(arguments):
     except (scan_chains.NetlistError, OSError) as error:
         fail("%s: %s" % (arguments.top, error))
     os.makedirs(arguments.work, exist_ok=True)
+    described = None
+    if arguments.description:
+        described = check_description(arguments)
 
     records = []
     for chain in traced:
@@ -47,33 +52,51 @@ def prepare(arguments):
         if not chain["flops"]:
             fail("%s: chain %d has no flops" % (arguments.top, chain["chain"]))
     with open(os.path.join(arguments.work, "chains.json"), "w") as handle:
-        json.dump({"top": arguments.top, "netlists": arguments.netlist, "chains": records}, handle, indent=1)
+        json.dump({"top": arguments.top, "netlists": arguments.netlist, "chains": records,
+                   "description": arguments.description}, handle, indent=1)
 
-    lengths = ", ".join(str(record["length"]) for record in records)
-    inverted = ", ".join(str(record["inversions"] % 2) for record in records)
+    # With a description, the lengths and inversions that the bench expects are the description's own.
+    if described:
+        lengths = [chain["length"] for chain in described["chains"]]
+        inverted = [chain["inversion"] for chain in described["chains"]]
+    else:
+        lengths = [record["length"] for record in records]
+        inverted = [record["inversions"] % 2 for record in records]
+    longest = max(lengths)
     with open(os.path.join(arguments.work, "scan_chains_pkg.sv"), "w") as handle:
         handle.write("package scan_chains_pkg;\n")
         handle.write("  localparam int CHAINS = %d;\n" % arguments.chains)
-        handle.write("  localparam int MAX_LENGTH = %d;\n" % max(record["length"] for record in records))
-        handle.write("  localparam int LENGTH [CHAINS] = '{%s};\n" % lengths)
-        handle.write("  localparam bit INVERTED [CHAINS] = '{%s};\n" % inverted)
+        handle.write("  localparam int MAX_LENGTH = %d;\n" % longest)
+        handle.write("  localparam int LENGTH [CHAINS] = '{%s};\n" % ", ".join(map(str, lengths)))
+        handle.write("  localparam bit INVERTED [CHAINS] = '{%s};\n" % ", ".join(map(str, inverted)))
+        handle.write("  localparam bit DESCRIBED = 1'b%d;\n" % (1 if described else 0))
+        handle.write("  localparam logic [MAX_LENGTH-1:0] PIN_FLIP [CHAINS] = '{\n%s\n  };\n" % ",\n".join(
+            "    %d'h%x" % (longest, pin_flips(chain) if described else 0)
+            for chain in (described["chains"] if described else records)))
         handle.write("endpackage\n")
+    write_flop_access(arguments, described, longest)
 
     # The wrapper drives every clock port from the shift clock, the scan ports from the bench and every other
-    # input low.
+    # input low. A description's shift settings name the clocks instead and give the held ports their values.
     module = design.modules[arguments.top]
+    clocks = arguments.clock
+    held = {}
+    if described:
+        clocks, held = shift_ports(described)
     connections = []
     for port in module.port_order:
         direction = module.ports[port]
-        if port in arguments.clock:
+        if port in clocks:
             connections.append("    .%s(clk)" % port)
         elif port in ("scan_in", "scan_out", "scan_en", "test_mode"):
             connections.append("    .%s(%s)" % (port, port))
+        elif port in held:
+            connections.append("    .%s(1'b%s)" % (port, held[port]))
         elif direction == "input":
             connections.append("    .%s('0)" % port)
         else:
             connections.append("    .%s()" % port)
-    missing = [port for port in arguments.clock + ["scan_en", "test_mode"] if port not in module.ports]
+    missing = [port for port in list(clocks) + list(held) + ["scan_en", "test_mode"] if port not in module.ports]
     if missing:
         fail("%s has no port %s" % (arguments.top, ", ".join(missing)))
     with open(os.path.join(arguments.work, "scan_dut.sv"), "w") as handle:
@@ -85,6 +108,82 @@ def prepare(arguments):
     print("traced %d chains of %s, %d to %d flops" % (arguments.chains, arguments.top,
                                                      min(record["length"] for record in records),
                                                      max(record["length"] for record in records)))
+
+
+# DESCRIPTION
+# The description must come from exactly the netlists under simulation.
+def check_description(arguments):
+    try:
+        described = chain_description.read(arguments.description)
+    except (chain_description.DescriptionError, OSError) as error:
+        fail("%s: %s" % (arguments.top, error))
+    if described.get("design") != arguments.top or described["count"] != arguments.chains:
+        fail("%s describes %s chains of %s, not %d of %s" % (arguments.description, described["count"],
+                                                              described.get("design"), arguments.chains, arguments.top))
+    simulated = [chain_description.digest(path) for path in arguments.netlist]
+    recorded = [sha for _, sha in described["netlists"]]
+    if simulated != recorded:
+        fail("%s was written from %s, not from the netlists simulated (%s)" % (
+            arguments.description, " ".join(path for path, _ in described["netlists"]), " ".join(arguments.netlist)))
+    for chain in described["chains"]:
+        for flop in chain["flops"]:
+            if flop["load"] ^ flop["unload"] != chain["inversion"]:
+                fail("%s chain %d position %d: load and unload polarities disagree with the chain's inversion"
+                     % (arguments.description, chain["chain"], flop["position"]))
+    return described
+
+
+def shift_ports(described):
+    clocks = []
+    held = {}
+    periods = set()
+    for port, value in described["settings"]["shift"].items():
+        if value.startswith("pulse "):
+            clocks.append(port)
+            periods.add(value)
+        elif port in ("scan_en", "test_mode"):
+            if value != "1":
+                fail("the description shifts with %s at %s, the bench with 1" % (port, value))
+        elif value in ("0", "1"):
+            held[port] = value
+        else:
+            fail("shift setting of %s is '%s'" % (port, value))
+    if len(periods) != 1:
+        fail("the description's shift clocks have %d periods, the bench one" % len(periods))
+    return clocks, held
+
+
+# The bench compares each flop's output pin, so the flip is the flop's load polarity and one more for a
+# QN pin, which shows the complement of the flop's value.
+def pin_flips(chain):
+    value = 0
+    for flop in chain["flops"]:
+        flip = flop["load"] ^ (1 if flop["pin"] == "QN" else 0)
+        value |= flip << (flop["position"] - 1)
+    return value
+
+
+def hierarchical(name, pin):
+    parts = ["scan_shift_tb", "dut", "dut"]
+    for part in name.split("/"):
+        parts.append(part if IDENTIFIER.match(part) else "\\%s " % part)
+    return ".".join(parts + [pin])
+
+
+def write_flop_access(arguments, described, longest):
+    with open(os.path.join(arguments.work, "scan_flops.sv"), "w") as handle:
+        handle.write("module scan_flops;\n")
+        chains = described["chains"] if described else []
+        for chain in chains:
+            handle.write("\n  function automatic logic [%d:0] chain_%d();\n" % (longest - 1, chain["chain"]))
+            handle.write("    logic [%d:0] state;\n    state = '0;\n" % (longest - 1))
+            for flop in chain["flops"]:
+                handle.write("    state[%d] = %s;\n" % (flop["position"] - 1, hierarchical(flop["name"], flop["pin"])))
+            handle.write("    return state;\n  endfunction\n")
+        handle.write("\n  function automatic logic [%d:0] sample(int chain);\n    case (chain)\n" % (longest - 1))
+        for chain in chains:
+            handle.write("      %d: return chain_%d();\n" % (chain["chain"], chain["chain"]))
+        handle.write("      default: return 'x;\n    endcase\n  endfunction\n\nendmodule\n")
 
 
 # VERDICT
@@ -121,6 +220,8 @@ def verdict(arguments):
                       match.group(4), "yes" if match.group(5) == "1" else "no", match.group(7)))
     if spread > BALANCE_LIMIT:
         misses.append("balance %.2f%% over %.0f%%" % (100 * spread, 100 * BALANCE_LIMIT))
+    if traced.get("description"):
+        lines += [""] + flop_verdict(traced, log, misses)
     if arguments.status != 0:
         misses.append("simulation exit %d" % arguments.status)
     if not re.search(r"^SCAN SHIFT PASS chains %d$" % len(chains), log, re.MULTILINE):
@@ -140,6 +241,38 @@ def verdict(arguments):
         handle.write("\n".join(lines) + "\n")
     print("SCAN SHIFT %s %s: %s%s" % (result, arguments.label, summary, "; misses: " + "; ".join(misses) if misses else ""))
     sys.exit(0 if not misses else 1)
+
+
+# Every chain needs its line on flop state, and each flop that held another bit than described is named.
+def flop_verdict(traced, log, misses):
+    try:
+        described = chain_description.read(traced["description"])
+    except (chain_description.DescriptionError, OSError) as error:
+        misses.append("description: %s" % error)
+        return []
+    names = {chain["chain"]: {flop["position"]: flop["name"] for flop in chain["flops"]}
+             for chain in described["chains"]}
+    results = {}
+    for match in re.finditer(r"^FLOPS (\d+) length (\d+) snapshots (\d+) wrong (\d+) (PASS|FAIL)$", log, re.MULTILINE):
+        results[int(match.group(1))] = match
+    wrong = {}
+    for match in re.finditer(r"^FLOP WRONG chain (\d+) position (\d+) ", log, re.MULTILINE):
+        wrong.setdefault(int(match.group(1)), []).append(int(match.group(2)))
+
+    lines = ["Flop state against %s" % traced["description"], "", "chain  described  snapshots  wrong  result"]
+    for chain in sorted(names):
+        match = results.get(chain)
+        if match is None:
+            misses.append("chain %d has no flop state result" % chain)
+            lines.append("%5d  %9d  %9s  %5s  none" % (chain, len(names[chain]), "-", "-"))
+            continue
+        lines.append("%5d  %9d  %9s  %5s  %s" % (chain, len(names[chain]), match.group(3), match.group(4),
+                                                 match.group(5)))
+        if match.group(5) != "PASS":
+            positions = wrong.get(chain, [])
+            listed = ", ".join("%d (%s)" % (position, names[chain].get(position, "?")) for position in positions)
+            misses.append("chain %d flops at positions %s hold other bits than described" % (chain, listed or "?"))
+    return lines
 
 
 # DAMAGE
@@ -201,6 +334,7 @@ def main():
     command.add_argument("--chains", type=int, required=True)
     command.add_argument("--clock", action="append", default=[])
     command.add_argument("--work", required=True)
+    command.add_argument("--description")
     command.add_argument("netlist", nargs="+")
 
     command = commands.add_parser("verdict")
