@@ -10,9 +10,13 @@ import subprocess
 import sys
 import time
 
-TOP_NETLISTS = ["build/signoff/vagu/layout/final.v", "build/vagu/final/final.v"]
-LANE_NETLISTS = ["build/signoff/vagu_lane/layout/final.v", "build/vagu_lane/final/final.v"]
-MACROS = 24
+TOP_NETLIST = "build/vagu/final/final.v"
+LANE_NETLIST = "build/vagu_lane/views/vagu_lane.v"
+BENCH = "tests/bist/vagu_svf_player_tb.sv"
+BENCH_TOP = "vagu_svf_player_tb"
+MACRO_INSTANCES = [("fakeregfile_64x64", "u_index_buffer.u_sram.u_macro"),
+                   ("fakeregfile_128x64", "u_queue.u_store_low.u_macro"),
+                   ("fakeregfile_128x64", "u_queue.u_store_high.u_macro")]
 
 
 def fail(message):
@@ -20,11 +24,10 @@ def fail(message):
     sys.exit(1)
 
 
-def first_present(paths, level):
-    for path in paths:
-        if os.path.isfile(path) and os.path.getsize(path) > 0:
-            return path
-    fail("no final netlist of %s (looked for %s)" % (level, ", ".join(paths)))
+def present(path, level):
+    if not os.path.isfile(path) or os.path.getsize(path) == 0:
+        fail("no final netlist of %s at %s" % (level, path))
+    return path
 
 
 def digest(path):
@@ -33,16 +36,6 @@ def digest(path):
         for block in iter(lambda: handle.read(1 << 20), b""):
             hasher.update(block)
     return hasher.hexdigest()
-
-
-def bench_runs():
-    design = json.load(open("design.json"))
-    runs = {}
-    for entry in design["bench"]["plusargs"]:
-        name = re.search(r"\+test=(\S+)", entry)
-        if name:
-            runs[name.group(1)] = entry.split()
-    return design, runs
 
 
 # CELL MODELS
@@ -88,22 +81,45 @@ def cell_types(path):
 
 
 # BUILD
-# The final netlists are copied first, because a sign-off run empties its folder when it starts.
+# The SVF player bench is built on the RTL or on copies of the final netlists.
 def build(arguments):
-    top = first_present(arguments.top_netlist, "vagu")
-    lane = first_present(arguments.lane_netlist, "vagu_lane")
-    libraries = liberty_files()
     record_path = os.path.join(arguments.work, "sources.json")
     binary = os.path.join(arguments.work, "obj", "bench")
-    record = {"top": top, "lane": lane, "top_sha256": digest(top), "lane_sha256": digest(lane),
-              "cells": "functional from Liberty", "liberty": libraries}
+    libraries = liberty_files()
+    if arguments.rtl:
+        design = json.load(open("design.json"))
+        sources = [path for pattern in design["files"] for path in sorted(glob.glob(pattern))]
+        record = {"rtl": {path: digest(path) for path in sources}}
+    else:
+        top = present(arguments.top_netlist, "vagu")
+        lane = present(arguments.lane_netlist, "vagu_lane")
+        record = {"top": top, "lane": lane, "top_sha256": digest(top), "lane_sha256": digest(lane)}
+    record["cells"] = "functional from Liberty"
+    record["liberty"] = libraries
+    record["bench"] = {path: digest(path) for path in [BENCH] + sorted(glob.glob("tb/models/*.v"))}
     if os.path.isfile(record_path) and os.path.isfile(binary):
         old = json.load(open(record_path))
         if all(old.get(key) == value for key, value in record.items()):
-            print("bench on %s and %s is up to date" % (top, lane))
+            print("player bench in %s is up to date" % arguments.work)
             return
-    netlists = os.path.join(arguments.work, "netlist")
     shutil.rmtree(arguments.work, ignore_errors=True)
+    os.makedirs(arguments.work)
+    if arguments.rtl:
+        used = set()
+        for path in sources:
+            used |= cell_types(path)
+        files = [cell_models(arguments.work, used, libraries)] + sources
+        print("made functional models of the %d cell types in the RTL" % len(used))
+    else:
+        files = netlist_copies(arguments, top, lane, record)
+        used = cell_types(files[0]) | cell_types(files[1])
+        files = [cell_models(arguments.work, used, libraries)] + files
+        print("made functional models of the %d cell types in %s and %s" % (len(used), top, lane))
+    verilate(arguments, files + sorted(glob.glob("tb/models/*.v")) + [BENCH], record, record_path)
+
+
+def netlist_copies(arguments, top, lane, record):
+    netlists = os.path.join(arguments.work, "netlist")
     os.makedirs(netlists)
     # Fill, decap and tap instances carry no signal, and the flow's netlists hold a million and a half.
     copies = []
@@ -126,29 +142,36 @@ def build(arguments):
     if re.search(r"^\s*module\s+vagu_lane\b", text, re.MULTILINE):
         fail("%s defines vagu_lane itself, so the lane netlist would not be bound" % top)
     record["lane_instances"] = instances
+    with open(copies[1]) as handle:
+        text = handle.read()
+    for cell, name in MACRO_INSTANCES:
+        if not re.search(r"^\s*%s\s+\\%s\s" % (cell, re.escape(name)), text, re.MULTILINE):
+            fail("%s holds no %s %s, so the macro numbering would not hold" % (lane, cell, name))
+    return copies
 
-    # clock gates
-    used = cell_types(copies[0]) | cell_types(copies[1])
+
+# CELL MODEL FILE
+def cell_models(work, used, libraries):
     gates = sorted(name for name in used if name.startswith("ICG"))
-    gate_models = os.path.join(arguments.work, "clock_gates.v")
+    gate_models = os.path.join(work, "clock_gates.v")
     with open(gate_models, "w") as handle:
         handle.write("".join(CLOCK_GATE % name for name in gates))
 
     # cell models
     # Each cell stays a small module that Verilator inlines, which builds faster than a netlist that
     # Yosys has flattened into single gates. The lane stays a module, so the bench's macro paths are unchanged.
-    cells = os.path.join(arguments.work, "cells.v")
+    cells = os.path.join(work, "cells.v")
     script = ["read_liberty -ignore_miss_func %s" % path for path in libraries]
     script += ["read_verilog -overwrite %s" % gate_models,
                "opt_expr",
                "opt_merge",
                "opt_clean -purge",
                "write_verilog -noattr %s" % cells]
-    with open(os.path.join(arguments.work, "cells.ys"), "w") as handle:
+    with open(os.path.join(work, "cells.ys"), "w") as handle:
         handle.write("\n".join(script) + "\n")
-    cells_log = os.path.join(arguments.work, "cells.log")
+    cells_log = os.path.join(work, "cells.log")
     with open(cells_log, "w") as log:
-        status = subprocess.call(["yosys", "-q", "-l", cells_log, "-s", os.path.join(arguments.work, "cells.ys")],
+        status = subprocess.call(["yosys", "-q", "-l", cells_log, "-s", os.path.join(work, "cells.ys")],
                                  stdout=subprocess.DEVNULL, stderr=log)
     if status != 0 or not os.path.isfile(cells):
         fail("Yosys made no cell models (exit %d, %s)" % (status, cells_log))
@@ -157,24 +180,23 @@ def build(arguments):
     missing = sorted(used - modelled)
     if missing:
         fail("no functional model of cell %s" % ", ".join(missing))
-    print("made functional models of the %d cell types in %s and %s" % (len(used), top, lane))
+    return cells
 
-    # VERILATE
-    design, _ = bench_runs()
-    bench = [path for pattern in design["bench"]["files"] for path in sorted(glob.glob(pattern))]
-    files = [cells] + copies + sorted(glob.glob("tb/models/*.v")) + bench
+
+# VERILATE
+def verilate(arguments, files, record, record_path):
     with open(os.path.join(arguments.work, "files.f"), "w") as handle:
         handle.write("\n".join(files) + "\n")
     with open(record_path + ".new", "w") as handle:
         json.dump(record, handle, indent=1)
 
     # Every register and memory word starts at a random value, since the bench judges outputs only after reset.
-    # Sixteen compile units keep the four compile jobs evenly loaded, where one per job left a long tail.
+    # Sixteen compile units keep the compile jobs evenly loaded, where one per job left a long tail.
     command = ["verilator", "--binary", "--timing", "--timescale", "1ns/1ps", "-Wno-fatal", "-Wno-lint",
                "-Wno-style", "-Wno-UNOPTFLAT", "-Wno-MODDUP", "-Wno-TIMESCALEMOD",
                "--x-initial", "unique", "--x-assign", "unique", "-j", str(arguments.threads),
                "--output-split", "20000", "--output-split-cfuncs", "1000", "--output-groups", "16", "-CFLAGS", "-O1",
-               "--Mdir", os.path.join(arguments.work, "obj"), "--top-module", design["bench"]["top"],
+               "--Mdir", os.path.join(arguments.work, "obj"), "--top-module", BENCH_TOP,
                "-o", "bench", "-f", os.path.join(arguments.work, "files.f")]
     start = time.time()
     with open(os.path.join(arguments.work, "build.log"), "w") as log:
@@ -185,23 +207,33 @@ def build(arguments):
     missing = sorted(set(re.findall(r"Cannot find file containing module: '(\S+)'", text)))
     if missing:
         fail("no model of module %s (%s)" % (", ".join(missing), os.path.join(arguments.work, "build.log")))
+    binary = os.path.join(arguments.work, "obj", "bench")
     if status != 0 or not os.path.isfile(binary):
-        fail("the bench did not build on the netlists (exit %d, %s)" % (status, os.path.join(arguments.work, "build.log")))
+        fail("the player bench did not build (exit %d, %s)" % (status, os.path.join(arguments.work, "build.log")))
     os.replace(record_path + ".new", record_path)
-    print("built the bench on %s and %s (8 lanes) in %.0f s" % (top, lane, time.time() - start))
+    print("built the player bench on %s in %.0f s" %
+          ("the RTL" if arguments.rtl else "%s and %s (8 lanes)" % (record["top"], record["lane"]), time.time() - start))
 
 
-# RUN
-def run(arguments):
-    _, runs = bench_runs()
-    if arguments.test not in runs:
-        fail("design.json has no run +test=%s" % arguments.test)
-    plusargs = runs[arguments.test] + arguments.plusarg
+# REPLAY
+# The SVF becomes one line a TCK cycle for the bench, which drives the TAP with clk at speed and compares
+# TDO under the masks. The report then rechecks the captured bits and reads them out per macro.
+def replay(arguments):
     binary = os.path.join(arguments.work, "obj", "bench")
     if not os.path.isfile(binary):
-        fail("no bench built in %s" % arguments.work)
-    command = [binary, "+verilator+rand+reset+2", "+verilator+seed+%d" % arguments.seed] + plusargs + \
-        ["+period_ns=0.909"]
+        fail("no player bench built in %s" % arguments.work)
+    if not os.path.isfile(arguments.svf):
+        fail("no SVF file %s" % arguments.svf)
+    vectors = arguments.log + ".vectors"
+    status = subprocess.call([sys.executable, "scripts/bist_svf.py", "vectors", "--svf", arguments.svf,
+                              "--output", vectors])
+    if status != 0:
+        fail("the SVF file %s was not read" % arguments.svf)
+    plusargs = list(arguments.plusarg)
+    if arguments.plusargs_file:
+        plusargs += open(arguments.plusargs_file).read().split()
+    command = [binary, "+verilator+rand+reset+2", "+verilator+seed+%d" % arguments.seed, "+vectors=%s" % vectors,
+               "+period_ns=0.909"] + plusargs
     start = time.time()
     with open(arguments.log, "w") as log:
         log.write(" ".join(command) + "\n")
@@ -209,28 +241,18 @@ def run(arguments):
         try:
             status = subprocess.call(command, stdout=log, stderr=subprocess.STDOUT, timeout=arguments.seconds)
         except subprocess.TimeoutExpired:
-            status = "timeout after %d s" % arguments.seconds
-    seconds = time.time() - start
-    text = open(arguments.log).read()
-    passed = status == 0 and re.search(r"^BENCH PASS$", text, re.MULTILINE) is not None \
-        and "BENCH FAIL" not in text and "BENCH ERROR" not in text
-    figure = re.search(r"^FIGURE mbist_cycles (\d+)", text, re.MULTILINE)
-    summary = re.search(r"^BIST with .*$", text, re.MULTILINE)
-    errors = re.findall(r"^BENCH ERROR .*$", text, re.MULTILINE)
-    result = {"test": arguments.test, "plusargs": plusargs, "status": status, "seconds": round(seconds, 1),
-              "pass": bool(passed), "mbist_cycles": int(figure.group(1)) if figure else None,
-              "errors": errors[:5]}
-    with open(arguments.log + ".json", "w") as handle:
-        json.dump(result, handle, indent=1)
-    words = "+test=%s %s in %.0f s" % (arguments.test, "BENCH PASS" if passed else "failed (%s)" % status, seconds)
-    if figure:
-        words += ", FIGURE mbist_cycles %s" % figure.group(1)
-    if summary:
-        words += ", %s" % summary.group(0)
-    if errors:
-        words += ", first error: %s" % errors[0]
-    print("BIST NETLIST %s %s" % ("PASS" if passed else "FAIL", words))
-    sys.exit(0 if passed else 1)
+            status = 124
+            log.write("PLAYER ERROR timed out after %d s\n" % arguments.seconds)
+    print("replayed %s %sin %.0f s, bench exit %d, log %s" %
+          (arguments.svf, "with %s " % " ".join(plusargs) if plusargs else "", time.time() - start, status,
+           arguments.log))
+    report = [sys.executable, "scripts/bist_svf.py", "report", "--svf", arguments.svf, "--log", arguments.log,
+              "--status", str(status)]
+    result = subprocess.run(report, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
+    with open(arguments.log + ".report", "w") as handle:
+        handle.write(result.stdout)
+    sys.stdout.write(result.stdout)
+    sys.exit(result.returncode)
 
 
 def main():
@@ -239,20 +261,19 @@ def main():
     building = commands.add_parser("build")
     building.add_argument("--work", required=True)
     building.add_argument("--threads", type=int, default=4)
-    building.add_argument("--top-netlist", action="append", default=None)
-    building.add_argument("--lane-netlist", action="append", default=None)
-    running = commands.add_parser("run")
+    building.add_argument("--rtl", action="store_true")
+    building.add_argument("--top-netlist", default=TOP_NETLIST)
+    building.add_argument("--lane-netlist", default=LANE_NETLIST)
+    running = commands.add_parser("replay")
     running.add_argument("--work", required=True)
-    running.add_argument("--test", required=True)
+    running.add_argument("--svf", required=True)
     running.add_argument("--log", required=True)
     running.add_argument("--seed", type=int, default=1)
-    running.add_argument("--seconds", type=int, default=1200)
+    running.add_argument("--seconds", type=int, default=1800)
     running.add_argument("--plusarg", action="append", default=[])
+    running.add_argument("--plusargs-file")
     arguments = parser.parse_args()
-    if arguments.command == "build":
-        arguments.top_netlist = arguments.top_netlist or TOP_NETLISTS
-        arguments.lane_netlist = arguments.lane_netlist or LANE_NETLISTS
-    {"build": build, "run": run}[arguments.command](arguments)
+    {"build": build, "replay": replay}[arguments.command](arguments)
 
 
 if __name__ == "__main__":
