@@ -161,8 +161,19 @@ signoff:
 	$(MAKE) measure
 	$(MAKE) scan-shift-lane scan-shift-top netlist-report-lane netlist-report-top xcheck-lane xcheck-top \
 		bist-netlist $(FINAL_NETLISTS)
+	$(MAKE) handoff
+	$(MAKE) -j 4 check-model-top check-handoff-sdc prove-crossbar-marker
 
 # The lane's final netlist is the one its views were written with.
 FINAL_NETLISTS := SCAN_LANE_NETLIST=build/vagu_lane/views/vagu_lane.v SCAN_TOP_NETLIST=build/vagu/final/final.v \
 	SCAN_TOP_LANE_NETLIST=build/vagu_lane/views/vagu_lane.v XCHECK_LANE_NETLISTS=build/vagu_lane/views/vagu_lane.v \
-	XCHECK_TOP_NETLIST=build/vagu/final/final.v XCHECK_TOP_LANE_NETLIST=build/vagu_lane/views/vagu_lane.v
+	XCHECK_TOP_NETLIST=build/vagu/final/final.v XCHECK_TOP_LANE_NETLIST=build/vagu_lane/views/vagu_lane.v \
+	SCAN_LANE_CHAINS=build/handoff/chains/vagu_lane.chains SCAN_TOP_CHAINS=build/handoff/chains/vagu.chains
+
+# HAND-OFF
+# The constraints, chain descriptions and test program join the views, so that the manifest lists them.
+include handoff_sdc.mk
+HANDOFF_EXTRA := $(CHAINS_DIR)/vagu.chains $(CHAINS_DIR)/vagu_lane.chains $(BIST_SVF) \
+	$(foreach level,$(HANDOFF_SDC_LEVELS),$(call handoff_sdc_files,$(level),build/handoff/$(level)/sdc/,.sdc))
+include handoff.mk
+include formal.mk

@@ -17,7 +17,8 @@ ci-layout:
 	$(MAKE) equiv-lane
 	$(MAKE) check-floorplan check-floorplan-bad
 	$(MAKE) early-lane early-top
-	$(MAKE) xcheck-lane xcheck-lane-bad scan-shift-lane scan-shift-lane-bad netlist-report-lane netlist-report-lane-bad
+	$(MAKE) xcheck-lane xcheck-lane-bad scan-shift-lane scan-shift-lane-bad scan-shift-lane-swapped \
+		netlist-report-lane netlist-report-lane-bad
 
 # The top's IR feed points must be those that the grid settings give, and a moved point must be refused.
 check-bumps:

@@ -115,37 +115,321 @@ chain, with lockup latches where a chain enters a lane or changes between ``clk`
 100 MHz with ``test_mode`` and ``scan_en`` high, and capture runs at speed with ``aclk`` divided. The TAP
 flops and the reset synchronizers are not on the chains.
 
-Memory BIST runs through the TAP with ``clk`` at speed, ``rst_n`` high and the unit idle:
+Chain description
+~~~~~~~~~~~~~~~~~
 
-#. Reset the TAP and load ``0100`` (MBIST_START), shift 1 and pass Update-DR. The register holds its
-   value, so for a further run shift 0 and pass Update-DR first, then shift 1. A TAP reset clears it and
-   starts nothing.
-#. Wait at least 2,000 ``clk`` cycles. The run takes 1,557 cycles from the lanes' start in unit
-   simulation, and the start takes a few cycles more (synchronizer, 6 cycles of decision, two register
-   stages).
-#. Load ``0101`` (MBIST_STATUS) and shift out 50 bits. A pass reads done all ones on bits 23 to 0, fail all
-   zeros on bits 47 to 24, and bits 48 and 49 zero. Bit 48 set means the start was refused because the
-   unit was busy. Bit 49 set means the run has not finished.
-#. For a failing macro, load ``0110`` (MBIST_DIAG), shift in its number ``3 * lane + k`` and read back its
-   first failing address.
+``make chain-description`` writes the chains for the test program from the final netlists and DEFs of both
+levels: ``build/handoff/chains/vagu.chains`` for the 64 chains of the block, each through its lane, and
+``vagu_lane.chains`` for the lane's own 8 chains. On the signed-off build the top chains hold 789 to 791
+flops with 67 lockup latches, and 74 ``aclk`` flops lead three of them. The lane chains hold 551 or 552
+flops on ``clk`` alone. The chains are stitched by the project's own script, so the final DEFs have no
+SCANCHAINS section, and this description is the only record of the order.
+
+The file is plain text with one item a line and its fields separated by spaces. A file header comes first
+(``format``, ``design``, each ``netlist`` with its SHA-256, each ``def``, ``def_scanchains``, ``chains`` and
+the ``setting`` lines), then a block for each chain. A chain block opens with ``chain``, ``scan_in``,
+``scan_out``, ``length`` (flops), ``latches``, ``inversion`` (1 where ``scan_out`` shows the complement of
+the bit applied ``length`` edges earlier) and one ``segment`` line for each run of flops on one clock and
+level (first and last position, clock, edge, level, and the lane's own chain number). Then come its
+elements from ``scan_in`` to ``scan_out``, and ``end``.
+
+.. csv-table::
+   :header: field, flop, latch, entry
+   :widths: 12, 45, 25, 25
+
+   kind, ``flop``, ``latch``, ``entry`` (where the chain enters a lane)
+   position, "1 next to ``scan_in``, up to ``length``", ``-``, ``-``
+   instance, "path with ``/`` between levels, names as in the netlist (``u_lane3/u_utlb.entry[5].vpn[21]$_DFF_P_``)", latch path, lane instance
+   cell, library cell, library cell, ``vagu_lane``
+   clock, "``clk`` or ``aclk``, the port that clocks it", same, ``-``
+   edge, "``rise`` (or ``fall``)", "``low``, open while the clock is low", ``-``
+   load, "value = ``scan_in`` bit XOR load", ``-``, ``-``
+   unload, "``scan_out`` bit = value XOR unload", ``-``, ``-``
+   pin, "output pin, ``QN`` shows the complement of the value", ``Q``, lane scan input
+   x y, "centre in um, in the coordinates of the file's level", same, ``- -``
+
+A flop's value is the bit that it took from its scan or data input, as the RTL register holds it. After
+``length`` shift edges the bit applied at edge ``k`` stands at position ``length - k + 1``. After capture
+the flop at position ``p`` reaches ``scan_out`` after ``length - p`` edges, with its unload polarity. A
+lockup latch passes its bit within the same cycle, so it adds no position.
+
+``scan_en``, ``test_mode`` and the clocks are read from the shift and capture constraints. A clock is given
+as ``pulse`` and its period in ps, rising at the start of each period. The held ports follow from the RTL
+and are given to the generator in ``checks.mk``.
+
+.. csv-table::
+   :header: port, shift, capture
+   :widths: 20, 30, 40
+
+   ``scan_en``, 1, 0
+   ``test_mode``, 1, 1
+   ``clk``, "``pulse 10000`` (100 MHz)", "``pulse 909`` (1.1 GHz)"
+   ``aclk``, "``pulse 10000``, in phase with ``clk``", "``pulse 1818``, rising with every other ``clk`` rising edge"
+   "``rst_n``, ``axi_rst_n``", 1, 1
+   ``trst_n``, 0, 0
+   ``tck``, 0, 0
+
+``test_mode`` passes ``rst_n`` and ``axi_rst_n`` around their synchronizers, so they act on the next edge.
+They are held high so that capture sees the function, and they change only with the clocks stopped
+because the pins have no hold check. ``trst_n`` is held low, which keeps the TAP, whose flops are on no
+chain, in Test-Logic-Reset and memory BIST unowned. A lane alone takes ``rst_n`` high and ``bist_own`` and
+``bist_start`` low.
+
+``make scan-shift-top scan-shift-lane`` with the final netlists (the Makefile's ``FINAL_NETLISTS``) reads
+this description. It refuses one written from other netlists, drives the ports from its shift settings,
+and after every shift edge reads each flop's output pin through the hierarchy and compares it with the bit
+that its position and polarity predict. Each chain's length must equal the flush length that the simulation
+measures. ``make scan-shift-lane-swapped`` trades two flops of lane chain 2 in a copy
+(``tests/cases/scan_chain_swap.txt``) and must fail on exactly those two.
+
+Memory BIST
+~~~~~~~~~~~
+
+Each lane has a March C- engine for its index buffer and both queue halves, and the eight engines start in
+the same ``clk`` cycle. The run is started and read through the TAP with ``clk`` at speed, ``rst_n`` high,
+``test_mode`` and ``scan_en`` low, and the unit idle, which means no operation accepted and not completed and
+every buffer empty. Each engine runs the elements up(w0), up(r0,w1), up(r1,w0), down(r0,w1), down(r1,w0) and
+down(r0) of 129 cycles each, first with all-zero and all-one words and then with ``0x5555...`` and
+``0xAAAA...``, so the March takes 2 x 6 x 129 = 1,548 cycles. The index buffer follows the queue's addresses
+and sits out the upper 64. While BIST owns the macros, the datapath is held in reset and ``op_ready`` and
+``vrf_ready`` stay low.
+
+The TAP follows IEEE 1149.1 with a 4-bit instruction register and no boundary register. Capture-IR loads
+``0001``, and data shifts least significant bit first. ``tdo`` changes on the falling edge of ``tck`` and is
+driven low outside Shift-IR and Shift-DR, because the block has no enable for it.
+
+.. csv-table:: Instructions
+   :header: code, instruction, data register, length (bits)
+   :widths: 10, 16, 16, 12
+
+   ``0001``, IDCODE, identification, 32
+   ``0100``, MBIST_START, start level, 1
+   ``0101``, MBIST_STATUS, status, 50
+   ``0110``, MBIST_DIAG, diagnosis, 12
+   every other code, BYPASS, bypass, 1
+
+.. csv-table:: Data registers
+   :header: register, bits, Capture-DR loads, Update-DR
+   :widths: 14, 8, 44, 30
+
+   identification, 31:0, ``0x0A6AB001``, no effect
+   start level, 0, 0, "sets the level, and a change from 0 to 1 requests a run"
+   status, 23:0, "done of macros 23 to 0", no effect
+   status, 47:24, "fail of macros 23 to 0", no effect
+   status, 48, "start refused, because the unit was busy or a run was active", no effect
+   status, 49, "run active", no effect
+   diagnosis, 4:0, the selected macro, selects the macro
+   diagnosis, 11:5, "first failing address of the selected macro, 0 for a macro without a failure", no effect
+   bypass, 0, 0, no effect
+
+While a run is active, MBIST_STATUS captures bit 49 alone and MBIST_DIAG captures address 0, because the
+results cross from ``clk`` without synchronizers and are only read once the run has ended.
+
+.. csv-table:: Resets
+   :header: state, ``trst_n`` low, Test-Logic-Reset through ``tms``, ``rst_n`` low
+   :widths: 22, 26, 26, 26
+
+   TAP controller, Test-Logic-Reset, Test-Logic-Reset, unchanged
+   instruction, IDCODE, IDCODE, unchanged
+   start level, 0, unchanged, unchanged
+   diagnosis select, 0, unchanged, unchanged
+   run in progress, aborted, continues, aborted
+   "status bits 48, 49", 0, unchanged, 0
+   "done, fail and addresses", "kept after a finished run, 0 after an aborted one", unchanged, 0
+
+A TAP reset through ``tms`` leaves the start level set, so a further run needs a write of 0 before the
+write of 1, or a pulse on ``trst_n``. A run that ``rst_n`` or ``trst_n`` aborts leaves no done bit set, so
+it never reads as a pass.
+
+Macro ``m = 3 * lane + k`` is the index buffer for ``k`` = 0 and the queue's low and high halves for 1 and 2.
+The instance paths below are those of the final netlists, ``u_laneN`` in ``build/vagu/final/final.v`` and
+the macro in ``build/vagu_lane/views/vagu_lane.v``, where its name holds the dots of the RTL hierarchy.
+
+.. csv-table:: Macros
+   :header: m, lane, k, macro, instance, words x bits
+   :widths: 5, 5, 5, 16, 48, 12
+
+   0, 0, 0, index buffer, ``u_lane0/u_index_buffer.u_sram.u_macro``, 64 x 64
+   1, 0, 1, queue low half, ``u_lane0/u_queue.u_store_low.u_macro``, 128 x 64
+   2, 0, 2, queue high half, ``u_lane0/u_queue.u_store_high.u_macro``, 128 x 64
+   3, 1, 0, index buffer, ``u_lane1/u_index_buffer.u_sram.u_macro``, 64 x 64
+   4, 1, 1, queue low half, ``u_lane1/u_queue.u_store_low.u_macro``, 128 x 64
+   5, 1, 2, queue high half, ``u_lane1/u_queue.u_store_high.u_macro``, 128 x 64
+   6, 2, 0, index buffer, ``u_lane2/u_index_buffer.u_sram.u_macro``, 64 x 64
+   7, 2, 1, queue low half, ``u_lane2/u_queue.u_store_low.u_macro``, 128 x 64
+   8, 2, 2, queue high half, ``u_lane2/u_queue.u_store_high.u_macro``, 128 x 64
+   9, 3, 0, index buffer, ``u_lane3/u_index_buffer.u_sram.u_macro``, 64 x 64
+   10, 3, 1, queue low half, ``u_lane3/u_queue.u_store_low.u_macro``, 128 x 64
+   11, 3, 2, queue high half, ``u_lane3/u_queue.u_store_high.u_macro``, 128 x 64
+   12, 4, 0, index buffer, ``u_lane4/u_index_buffer.u_sram.u_macro``, 64 x 64
+   13, 4, 1, queue low half, ``u_lane4/u_queue.u_store_low.u_macro``, 128 x 64
+   14, 4, 2, queue high half, ``u_lane4/u_queue.u_store_high.u_macro``, 128 x 64
+   15, 5, 0, index buffer, ``u_lane5/u_index_buffer.u_sram.u_macro``, 64 x 64
+   16, 5, 1, queue low half, ``u_lane5/u_queue.u_store_low.u_macro``, 128 x 64
+   17, 5, 2, queue high half, ``u_lane5/u_queue.u_store_high.u_macro``, 128 x 64
+   18, 6, 0, index buffer, ``u_lane6/u_index_buffer.u_sram.u_macro``, 64 x 64
+   19, 6, 1, queue low half, ``u_lane6/u_queue.u_store_low.u_macro``, 128 x 64
+   20, 6, 2, queue high half, ``u_lane6/u_queue.u_store_high.u_macro``, 128 x 64
+   21, 7, 0, index buffer, ``u_lane7/u_index_buffer.u_sram.u_macro``, 64 x 64
+   22, 7, 1, queue low half, ``u_lane7/u_queue.u_store_low.u_macro``, 128 x 64
+   23, 7, 2, queue high half, ``u_lane7/u_queue.u_store_high.u_macro``, 128 x 64
+
+The test program is the SVF file ``build/handoff/bist/vagu_mbist.svf``, which ``make bist-svf`` writes with
+``scripts/bist_svf.py``. The script reads the instruction codes, the register lengths and the identification
+value from ``rtl/vagu_tap.v``, and stops if the status and diagnosis layouts or the macro numbering in the
+RTL differ from those above. Every scan ends in Run-Test/Idle, and ``tck`` runs at 25 MHz.
+
+.. csv-table:: Procedure
+   :header: step, SVF, ``tck`` cycles, checks
+   :widths: 14, 40, 12, 34
+
+   TAP reset, "``TRST ON``, ``RUNTEST 5 TCK``, ``TRST OFF``, ``STATE RESET``, ``STATE IDLE``", 6, "``trst_n`` low for 5 cycles"
+   identification, "``SDR 32`` with IDCODE selected by the reset", 37, ``0x0A6AB001``
+   start, "``SIR`` MBIST_START, ``SDR 1`` with 0, ``SDR 1`` with 1", 22, "Capture-DR gives 0"
+   run, "``RUNTEST IDLE 1137 TCK 4.5455E-05 SEC``", "1,137", "none, ``clk`` keeps running at speed"
+   result, "``SIR`` MBIST_STATUS, ``SDR 50``", 65, "``0x0000000FFFFFF``, all 50 bits compared"
+   diagnosis, "``SIR`` MBIST_DIAG, 25 ``SDR 12``", 435, "macro ``m`` reads ``m`` in bits 4:0 and 0 in bits 11:5"
+   end, ``STATE RESET``, 5, none
+
+The whole program takes 1,707 ``tck`` cycles, 68.3 us at 25 MHz. The ``RUNTEST`` counts ``tck`` and asks
+for at least 45.45 us, the time of 50,000 ``clk`` cycles at 1.1 GHz. Its 1,137 cycles last 45.48 us, or
+50,033 ``clk`` cycles. The wait is the specification's limit for BIST over all 24 macros, about 32 times the
+run, so a status read that shows every macro done also shows the limit met. The time in ``SEC`` holds the
+wait for a tester that runs ``tck`` at another rate.
+
+A pass reads MBIST_STATUS as ``0x0000000FFFFFF``: done on bits 23 to 0, no fail on bits 47 to 24, and bits
+48 and 49 clear. Bit 49 still set means that the run had not ended, and bit 48 that the start was refused
+and no run took place. Done bits that are clear with bit 49 clear mean that no run took place or that a
+reset aborted it.
+
+The diagnosis scans shift in the number of the next macro and capture the one selected by the scan before,
+so 25 scans read all 24 macros. The first scan captures the selection that ``trst_n`` left, and the SVF
+file does not compare it. A failing macro has its fail bit set and gives the address of the first read that
+differed, in March order. A stuck bit fails at the first read of its word, so its address is the word.
+Because a macro without a failure also reads address 0, only the fail bit tells a failure at address 0
+from a pass.
+The failing bit within the word is not recorded, and the index buffer's address has bit 11 clear.
+
+The netlist BIST simulation replays this SVF file through the TAP on the final netlists of both levels,
+the top with the lane netlist in its eight instances (``make bist-netlist``). The script turns the SVF
+file into one line a ``tck`` cycle, and the bench ``tests/bist/vagu_svf_player_tb.sv`` drives ``trst_n``,
+``tck``, ``tms`` and ``tdi`` from it while ``clk`` runs at 0.909 ns. The bench compares ``tdo`` with the
+expected bits under the mask, and the script then reads the captured bits out per macro. The cells are
+functional models from the typical Liberty files, without timing.
+
+.. csv-table:: Replays of ``vagu_mbist.svf``
+   :header: run, design, MBIST_STATUS, diagnosis, result
+   :widths: 18, 26, 18, 20, 18
+
+   ``make bist-netlist``, final netlists, ``0x0000000FFFFFF``, "macro ``m`` reads ``m``, address 0", "pass, 24 of 24 macros"
+   ``make bist-netlist-bad``, "final netlists, bit 5 of word 5 held at 1 in ``u_lane2/u_queue.u_store_high.u_macro``", "bit 32 set, macro 8 fails", "macro 8 reads address 5", "fails on bit 32 and diagnosis bits 5 and 7, 23 macros pass"
+   ``make bist-svf-bad``, "final netlists, SVF file expecting bit 37 set", "``0x0000000FFFFFF``", as a pass, fails on bit 37 alone
+   ``make bist-svf-rtl``, RTL, ``0x0000000FFFFFF``, "macro ``m`` reads ``m``, address 0", "pass, 24 of 24 macros"
+
+In the replay on the final netlists, ``op_ready`` falls 5 ``clk`` cycles after the ``tck`` edge that leaves
+Update-DR with the start level set, and rises again 1,572 cycles after that edge, when BIST has released the
+macros and the datapath has left reset. The RTL replay gives the same counts. The expected mismatches of the
+faulty run come from the same script (``scripts/bist_svf.py expect``), which also gives the plusargs that
+put the stuck bit into the register file model.
 
 Hand-off
 --------
 
-The hand-off holds, for the top with its eight lanes and for ``vagu_lane`` alone:
+``make handoff`` copies the final views of both levels into ``build/handoff`` and writes
+``build/handoff/MANIFEST.tsv``. The manifest lists every file in that folder with its size and SHA-256 and
+names the commit that the files were built from, marked "with local changes" where tracked files differed
+from it. The corners are slow (SS, 0.63 V, 100 C), typical (TT, 0.70 V, 25 C) and fast (FF, 0.77 V, 0 C).
 
 .. csv-table::
-   :header: view, contents
-   :widths: 22, 60
+   :header: view, "top, ``build/handoff/vagu``", "lane, ``build/handoff/vagu_lane``"
+   :widths: 16, 42, 42
 
-   GDS, "the top with the lane layout merged in"
-   LEF, "abstracts of the top and of the lane"
-   Liberty, "timing models of the top and of the lane, one for each sign-off corner"
-   netlists, "scan-stitched gate netlists of the top and of the lane"
-   SPEF, "parasitics of each level, one for each corner"
-   SDC, "constraints for the func, shift, capture and bist modes"
-   chain description, "for each chain its scan ports, length, order of flops and lockup latches, and the values of ``scan_en`` and ``test_mode``"
-   BIST description, "TAP instructions and data registers, macro numbering, the procedure above and the expected status"
+   GDS, "``vagu.gds``, with the lane layout merged into the eight lanes", ``vagu_lane.gds``
+   LEF, "``vagu.lef``, abstract of the final database", ``vagu_lane.lef``
+   Liberty, "``vagu_slow.lib``, ``vagu_typical.lib``, ``vagu_fast.lib``", "``vagu_lane_slow.lib``, ``vagu_lane_typical.lib``, ``vagu_lane_fast.lib``"
+   netlist, "``vagu.v``, scan-stitched final netlist, the lanes as ``vagu_lane`` instances", "``vagu_lane.v``, scan-stitched final netlist"
+   SPEF, "``vagu_slow.spef``, ``vagu_typical.spef``, ``vagu_fast.spef``", "``vagu_lane_slow.spef``, ``vagu_lane_typical.spef``, ``vagu_lane_fast.spef``"
+   SDC, "``sdc/vagu_MODE_CORNER.sdc``", "``sdc/vagu_lane_MODE_CORNER.sdc``"
 
-The SRAM macros have an abstract, typical-only model, so the timing of paths into and out of them, and
-every figure that rests on it, is an estimate.
+The SDC files cover the func, shift, capture and bist modes at the slow and fast corners. Beside the two
+folders stand the chain description (``chains/``, for each chain its scan ports, length, order of flops and
+lockup latches, and the values of ``scan_en`` and ``test_mode``) and the BIST description (``bist/``, TAP
+instructions and data registers, macro numbering, the procedure above and the expected status).
+
+The register files are empty cells in both GDS files, because the kit's abstract macros have no layout.
+ASAP7 has a single set of extraction rules, so each level's three SPEF files are one extraction written
+under three names, and the manifest shows them with equal SHA-256.
+
+The top's abstract gives ``VDD`` and ``VSS`` only as their pins at the die edges and on the M1 and M2
+rails, and it covers M1 to M9 with obstructions. The supply enters through the M9 straps under the bumps,
+whose places are given in the Power section.
+
+Timing models
+~~~~~~~~~~~~~
+
+Each model is written from the final database with its extracted parasitics and the functional
+constraints, one corner to a timing session. ``scan_en`` and ``test_mode`` are held at 0, so the models
+have no test-mode arcs, and the SDC files serve the test modes. The constraints' driving cells are left out
+because integration times the inputs with its own drivers, and output arcs are tables over the load. Inside
+the top's model the lanes are timed by their own models of the same corner.
+
+- The 24 register files have an abstract model with typical timing only, which every corner uses. Every
+  figure that rests on them, in the lane's models and in the top's, is an estimate.
+- ``clk`` enters at the southwest corner, as the Clocks section gives. The ``clk`` pin of each model carries
+  its insertion as minimum and maximum clock-tree-path arcs, as the timer that wrote the model finds them.
+  The 590 ps limit is held by the flat measurement in the Clocks section. With a rising 10 ps edge at the
+  pin, the arcs read:
+
+  .. csv-table::
+     :header: model, "slow, min (ps)", "slow, max (ps)", "fast, min (ps)", "fast, max (ps)"
+     :widths: 20, 20, 20, 20, 20
+
+     ``vagu``, 419.6, 483.8, 288.4, 337.3
+     ``vagu_lane``, 107.7, 144.2, 69.4, 94.5
+
+- The reset pins ``rst_n``, ``axi_rst_n`` and ``trst_n`` are bound by ``set_max_delay
+  -ignore_clock_latency``. The models time them as setup checks against the clock at their clock pin, with
+  the insertion counted, which makes them up to 583 ps looser than the full top. Their bound must be checked
+  on the full top, where at SS they have 728 ps (``rst_n``), 1,365 ps (``axi_rst_n``) and 819 ps (``trst_n``)
+  of slack.
+
+Model against the full top
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make check-model-top`` times the top's model in a wrapper netlist that passes every port straight to it,
+and the full top (final netlist and parasitics, the lanes as their models), both with
+``constraints/vagu/func.sdc`` at the slow and fast corners. It compares the setup and hold slack of every
+port. The port delays count from the clock edge at the pin on both sides, because the wrapper has no
+registers to count from, so these slacks differ from the sign-off figures by the mean clock arrival. A model
+may be at most 2 ps looser than the full top and at most 25 ps tighter. A looser model hides a violation at
+the next level, and 2 ps covers table interpolation. A tighter one only costs margin. The 46 inputs that
+reach no cell (``op_data[127:121]``, ``s_axi_arprot``, ``s_axi_awprot``, ``s_axi_wdata[31:2]`` and
+``s_axi_wstrb[3:1]``) must have no arc in the model. The reset pins are printed and left out of the verdict.
+
+The run on the final databases of sign-off run E, at commit ``e466f95`` with the models that ``make handoff``
+wrote from them, passed 6,684 port checks. The largest differences by interface were:
+
+.. csv-table::
+   :header: ports, "slow, looser (ps)", "slow, tighter (ps)", "fast, looser (ps)", "fast, tighter (ps)"
+   :widths: 24, 19, 19, 19, 19
+
+   "``op_*``", 1.0, 1.3, 1.0, 1.9
+   "``vrf_*``", "1.2 (``vrf_data[303]`` hold)", "18.4 (``vrf_valid[5]`` setup)", 1.1, 6.2
+   "``bank_*``", 0.2, "9.3 (``bank_ready[3]`` hold)", 0.5, 2.4
+   "``tlb_*``", 0.2, 6.5, 0.0, "7.1 (``tlb_rsp_tag[1]`` hold)"
+   "``s_axi_*``", 0.0, 0.9, 0.0, 0.7
+   "``scan_in``, ``scan_out``", 0.3, 1.5, 0.2, 0.9
+   "``tms``, ``tdi``, ``tdo``", 0.1, 7.8, 0.0, 1.5
+
+At ``vrf_valid[5]`` the model's setup arc for a rising input exceeds what both the layout timer and the
+sign-off timer find on the full top, whose worst path there starts on a falling input. The cause was not
+found, and it errs on the safe side. The typical model was not compared.
+
+``make check-model-top-bad`` adds 50 ps to every clock-to-output table of ``op_done_valid`` in a copy of the
+slow model (``tests/cases/model_late_output.tcl``). The comparison refuses it on that port alone, with the
+50 ps scaled by the OCV derates:
+
+.. code-block:: text
+
+   MISMATCH slow op_done_valid setup: full -354.24 ps, model -406.92 ps, tighter by 52.68 ps (limit 25.0)
+   MISMATCH slow op_done_valid hold: full 733.73 ps, model 780.95 ps, looser by 47.22 ps (limit 2.0)
