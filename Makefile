@@ -6,6 +6,10 @@ include tools/checks.mk
 include tools/sim.mk
 include flow/vagu/top.mk
 
+# The top's synthesis times the lanes by their slow view once the lane has written it, so the view is one
+# of its inputs. Without it the top synthesizes against the lane's RTL ports alone, to another netlist.
+$(TOP)/synth/inputs.sha256: $(wildcard build/vagu_lane/views/vagu_lane_slow.lib)
+
 LANE := build/vagu_lane
 LANE_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/vagu_lane.json"))["files"]))')
 LANE_SETTINGS := flow/common/stage.tcl flow/vagu_lane/settings.tcl $(sort $(wildcard constraints/vagu_lane/*.sdc)) \
