@@ -46,6 +46,18 @@ def threshold_share(components, masters):
     return placed, slvt
 
 
+# Fill and decap cells, and tap cells.
+def other_cells(components):
+    fill = 0
+    taps = 0
+    for component in components:
+        if component["master"].startswith("TAPCELL"):
+            taps += 1
+        elif LEFT_OUT.match(component["master"]):
+            fill += 1
+    return fill, taps
+
+
 def box(component, masters, units):
     master = masters[component["master"]]
     width, height = master["width"], master["height"]
@@ -70,6 +82,7 @@ def measure(arguments):
     figures = []
 
     # SLVT SHARE
+    counts = {}
     report.add("SLVT share of placed cells (fill, decap and taps left out), limit %.0f%%" % limits["slvt_pct"])
     report.add("")
     report.add("level      DEF                                          placed  SLVT   share")
@@ -87,7 +100,22 @@ def measure(arguments):
             report.miss("%s SLVT %.1f%% over %.0f%%" % (level, share, limits["slvt_pct"]))
         if level == "vagu_lane":
             lane = (units, die, components)
+        counts[level] = (placed,) + other_cells(components)
     report.add("")
+
+    # PLACED COUNT
+    # The requirement's size is the top with its eight lanes as placed, so each lane counts eight times.
+    if len(counts) == 2:
+        report.add("Placed cells, top and eight lanes (no limit)")
+        report.add("")
+        report.add("level         copies   cells  fill and decap   taps   (a copy; the last line counts every copy)")
+        totals = [0, 0, 0]
+        for level, copies in (("vagu", 1), ("vagu_lane", 8)):
+            report.add("%-12s %6d  %6d  %14d  %5d" % ((level, copies) + counts[level]))
+            totals = [total + copies * count for total, count in zip(totals, counts[level])]
+        report.add("%-12s %6s  %6d  %14d  %5d" % (("together", "") + tuple(totals)))
+        figures.append("placed %d cells" % totals[0])
+        report.add("")
 
     # LANE UTILIZATION
     # The floorplan's figure counts the synthesized cells at their LEF area, and also with every flop at
