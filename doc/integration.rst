@@ -3,17 +3,17 @@ VAGU integration notes
 
 The VAGU is one hard block that the core places beside its vector register file, with the eight data-cache
 banks along its east edge in bank order and the second-level TLB to the north. The die is 472.12 x
-236.25 um (``runs/vagu_route.rst``), and the outline is fixed from the RTL freeze on. It has three clocks and
+236.25 um, and the outline is fixed from the RTL freeze on. It has three clocks and
 three resets, and it relies on its neighbours for a few ordering and ownership rules.
 
 Clocks
 ------
 
 - ``clk`` arrives at the southwest corner from the core's clock spine, and ``aclk`` beside it. The block's
-  insertion from the ``clk`` pin to its registers, lanes included, is at most 590 ps. The project's flat measurement
-  gives 525.5 ps at SS for the latest register and 52.8 ps of skew over every ``clk`` register of
-  both levels on the signed-off layout (``runs/vagu_route.rst``, ``make measure-clock``). The Liberty views carry the measured
-  figure, to which the core balances its side.
+  insertion from the ``clk`` pin to its registers, lanes included, is at most 590 ps. The project's flat
+  measurement gives 521.0 ps at SS for the latest register and 46.4 ps of skew over every ``clk`` register
+  of both levels on the layout of release run F (``make measure-clock``). The Liberty views carry the
+  insertion as the timer finds it (section Timing models), and the core balances its side to it.
 - ``aclk`` comes from the core's clock generator as ``clk`` divided by two, with its rising edges on every
   other rising edge of ``clk``. The block times every AXI4-Lite port against ``aclk`` and the crossing into
   ``clk`` as synchronous, so the generator must keep this phase in functional, capture and BIST modes.
@@ -67,9 +67,9 @@ at least 16 um whose cuts land on the M9 straps of its own rail beneath it; the 
 analysis assumes are listed in ``signoff/vagu.bumps.toml``. M9 and M8 carry alternating VDD and VSS straps
 of 2 um, 1 um apart, over the whole block, and the top routes to M7.
 The static drop limit of 3% at 1.25 times the heavier load is shared as 1.8% at the top and 0.6% in each
-lane at 1.0 times. A lane draws 27.9 mW on the indexed gather stream and drops 0.49% on VDD and 0.52% on
-VSS (``runs/vagu_lane_route.rst``). The whole block draws 246.4 mW on its workload at the typical corner, and
-its top drops 1.68% on VDD and 1.29% on VSS from the bumps (sign-off run E, ``runs/vagu_route.rst``).
+lane at 1.0 times. In release run F a lane draws 27.9 mW on the indexed gather stream and drops 0.49% on
+VDD and 0.52% on VSS, and the whole block draws 245.8 mW on its workload at the typical corner, while its
+top drops 1.37% on VDD and 1.23% on VSS from the bumps (``runs/vagu_release.rst``).
 
 Duties of the neighbours
 ------------------------
@@ -120,7 +120,7 @@ Chain description
 
 ``make chain-description`` writes the chains for the test program from the final netlists and DEFs of both
 levels: ``build/handoff/chains/vagu.chains`` for the 64 chains of the block, each through its lane, and
-``vagu_lane.chains`` for the lane's own 8 chains. On the signed-off build the top chains hold 789 to 791
+``vagu_lane.chains`` for the lane's own 8 chains. On the layout of release run F the top chains hold 789 to 791
 flops with 67 lockup latches, and 74 ``aclk`` flops lead three of them. The lane chains hold 551 or 552
 flops on ``clk`` alone. The chains are stitched by the project's own script, so the final DEFs have no
 SCANCHAINS section, and this description is the only record of the order.
@@ -336,7 +336,7 @@ Hand-off
 --------
 
 ``make handoff`` copies the final views of both levels into ``build/handoff`` and writes
-``build/handoff/MANIFEST.tsv``. The manifest lists every file in that folder with its size and SHA-256 and
+``build/handoff/MANIFEST.tsv``. The hand-off of release 1.0 is built from the databases of release run F. The manifest lists every file in that folder with its size and SHA-256 and
 names the commit that the files were built from, marked "with local changes" where tracked files differed
 from it. The corners are slow (SS, 0.63 V, 100 C), typical (TT, 0.70 V, 25 C) and fast (FF, 0.77 V, 0 C).
 
@@ -364,6 +364,31 @@ The top's abstract gives ``VDD`` and ``VSS`` only as their pins at the die edges
 rails, and it covers M1 to M9 with obstructions. The supply enters through the M9 straps under the bumps,
 whose places are given in the Power section.
 
+Constraints
+~~~~~~~~~~~
+
+The project's constraints count each port budget from the mean clock arrival at the port registers, which
+a helper of the sign-off command computes from the built tree. The handed-off SDC files do not need it.
+``make handoff-sdc`` reads each level's final layout and parasitics with the project's constraints, one
+mode and corner a timing session, and writes them out from the timer with every budget as a plain number.
+The mean arrival stays as the standard ``-reference_pin`` option on the register that the helper chose,
+and that register differs between the corners, so every mode has a file for each corner. The written files
+keep the clocks, case analysis, exceptions, limits, loads and drivers, and set every clock propagated.
+The 5% cell and net derates become one ``set_timing_derate`` a side, which OpenSTA applies to the same
+delays. The written reason of each exception stands in the project's constraints (``constraints/``), since
+the timer writes no comments.
+
+``make check-handoff-sdc`` times every port of each level, mode and corner twice, once with the project's
+constraints and once with the written file alone, and compares the worst setup and hold slack at each port
+within 0.1 ps. On the layout of release run F all 16 sets agree exactly (largest difference 0.0000 ps,
+1,931 ports of the top and 541 of the lane). The slacks use the flow's parasitics, so they are near the
+sign-off figures but not equal to them. ``make check-handoff-sdc-bad`` lowers one input delay of a lane
+file (``tests/cases/handoff_sdc_input_delay.sed``) and must be refused on that port alone:
+
+.. code-block:: text
+
+   PORT SLACK FAIL vagu_lane func slow bank_credit setup: 205.0885 ps with the project's constraints, 305.0885 ps with the written ones
+
 Timing models
 ~~~~~~~~~~~~~
 
@@ -384,13 +409,13 @@ the top's model the lanes are timed by their own models of the same corner.
      :header: model, "slow, min (ps)", "slow, max (ps)", "fast, min (ps)", "fast, max (ps)"
      :widths: 20, 20, 20, 20, 20
 
-     ``vagu``, 419.6, 483.8, 288.4, 337.3
+     ``vagu``, 427.5, 445.2, 292.9, 304.4
      ``vagu_lane``, 107.7, 144.2, 69.4, 94.5
 
 - The reset pins ``rst_n``, ``axi_rst_n`` and ``trst_n`` are bound by ``set_max_delay
   -ignore_clock_latency``. The models time them as setup checks against the clock at their clock pin, with
-  the insertion counted, which makes them up to 583 ps looser than the full top. Their bound must be checked
-  on the full top, where at SS they have 728 ps (``rst_n``), 1,365 ps (``axi_rst_n``) and 819 ps (``trst_n``)
+  the insertion counted, which makes them up to 452 ps looser than the full top. Their bound must be checked
+  on the full top, where at SS they have 713 ps (``rst_n``), 1,444 ps (``axi_rst_n``) and 878 ps (``trst_n``)
   of slack.
 
 Model against the full top
@@ -406,24 +431,23 @@ the next level, and 2 ps covers table interpolation. A tighter one only costs ma
 reach no cell (``op_data[127:121]``, ``s_axi_arprot``, ``s_axi_awprot``, ``s_axi_wdata[31:2]`` and
 ``s_axi_wstrb[3:1]``) must have no arc in the model. The reset pins are printed and left out of the verdict.
 
-The run on the final databases of sign-off run E, at commit ``e466f95`` with the models that ``make handoff``
-wrote from them, passed 6,684 port checks. The largest differences by interface were:
+The run on the final databases of release run F, with the models that ``make handoff`` wrote from them,
+passed 6,684 port checks. The largest differences by interface were:
 
 .. csv-table::
    :header: ports, "slow, looser (ps)", "slow, tighter (ps)", "fast, looser (ps)", "fast, tighter (ps)"
    :widths: 24, 19, 19, 19, 19
 
-   "``op_*``", 1.0, 1.3, 1.0, 1.9
-   "``vrf_*``", "1.2 (``vrf_data[303]`` hold)", "18.4 (``vrf_valid[5]`` setup)", 1.1, 6.2
-   "``bank_*``", 0.2, "9.3 (``bank_ready[3]`` hold)", 0.5, 2.4
-   "``tlb_*``", 0.2, 6.5, 0.0, "7.1 (``tlb_rsp_tag[1]`` hold)"
-   "``s_axi_*``", 0.0, 0.9, 0.0, 0.7
-   "``scan_in``, ``scan_out``", 0.3, 1.5, 0.2, 0.9
-   "``tms``, ``tdi``, ``tdo``", 0.1, 7.8, 0.0, 1.5
+   "``op_*``", 0.9, 8.5, 1.0, 3.6
+   "``vrf_*``", "1.2 (``vrf_data[375]`` hold)", 8.6, 1.1, 3.7
+   "``bank_*``", 0.4, 8.2, 0.4, "5.2 (``bank_ready[0]`` hold)"
+   "``tlb_*``", 0.0, "10.4 (``tlb_rsp_valid`` setup)", 0.0, 3.8
+   "``s_axi_*``", 0.0, 0.9, 0.0, 0.6
+   "``scan_in``, ``scan_out``", 0.3, 1.5, 0.2, 0.8
+   "``tms``, ``tdi``, ``tdo``", 0.2, 5.7, 0.4, 3.9
 
-At ``vrf_valid[5]`` the model's setup arc for a rising input exceeds what both the layout timer and the
-sign-off timer find on the full top, whose worst path there starts on a falling input. The cause was not
-found, and it errs on the safe side. The typical model was not compared.
+The tighter figures err on the safe side, and their cause was not traced. On the layout of the earlier run
+E the largest was 18.4 ps, at ``vrf_valid[5]``. The typical model was not compared.
 
 ``make check-model-top-bad`` adds 50 ps to every clock-to-output table of ``op_done_valid`` in a copy of the
 slow model (``tests/cases/model_late_output.tcl``). The comparison refuses it on that port alone, with the
@@ -431,5 +455,5 @@ slow model (``tests/cases/model_late_output.tcl``). The comparison refuses it on
 
 .. code-block:: text
 
-   MISMATCH slow op_done_valid setup: full -354.24 ps, model -406.92 ps, tighter by 52.68 ps (limit 25.0)
-   MISMATCH slow op_done_valid hold: full 733.73 ps, model 780.95 ps, looser by 47.22 ps (limit 2.0)
+   MISMATCH slow op_done_valid setup: full -257.09 ps, model -310.04 ps, tighter by 52.95 ps (limit 25.0)
+   MISMATCH slow op_done_valid hold: full 652.66 ps, model 699.96 ps, looser by 47.30 ps (limit 2.0)
