@@ -180,8 +180,38 @@ without its macros or lanes.
      - 
      - 
      - ``vagu_route.rst``, ``make measure``
+   * - release run F, ``make signoff`` from a clean clone of ``e466f95``
+     - lane
+     - GDS, whole sign-off run with ``--release``, SIGNOFF PASS, record within 2%
+     - +121.3
+     - 0
+     - +8.8
+     - 0
+     - 0
+     - 2,607
+     - ``vagu_release.rst``, ``vagu_release_signoff.txt``
+   * - release run F
+     - top
+     - GDS, whole sign-off run with ``--release``, SIGNOFF PASS, record within 2%
+     - +42.7
+     - 0
+     - +8.6
+     - 115 tracks, none short
+     - 0 (router), DRC pass (run F and seeds 1 and 2, 434 windows)
+     - 11,806
+     - ``vagu_release.rst``, ``vagu_release_signoff.txt`` (IR VDD 1.37%, VSS 1.23%; flow's routed setup +37.1, hold +8.7)
+   * - flat, top and lanes, release run F
+     - both
+     - timing of run F's sign-off netlists and parasitics
+     - +43.9
+     - 0
+     - +6.7
+     - 
+     - 
+     - 
+     - ``vagu_release.rst``, ``make measure``
 
 The benches, coverage and mutants of both levels are recorded in ``function.rst``.
 
-``signoff.csv`` holds the main figures of the last whole sign-off run that passed, for the command's
-``record`` check.
+``signoff.csv`` holds the main figures that run E recorded, for the command's ``record`` check. Release
+run F compared its figures with them and stayed within 2%, so the file was not written again.

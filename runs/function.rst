@@ -3,7 +3,8 @@ Benches, coverage and mutants
 
 Both benches are self-checking against the reference model in ``model/vagu_model.sv`` and run in
 Verilator, as the sign-off command runs them, and in the simulator (``make sim-benches``). The figures
-below come from ``signoff run --only bench,coverage,mutants`` on each level.
+below come from ``signoff run --only bench,coverage,mutants`` on each level, and the whole runs of release
+run F gave the figures in the table and the same two top survivors (``vagu_release_signoff.txt``).
 
 First runs
 ----------
@@ -41,7 +42,7 @@ Results
    * - ``vagu``
      - 12 pass
      - 99.5%
-     - 96.8%
+     - 97.0%
      - 29 of 30
      - 19 of 20
    * - ``vagu_lane``

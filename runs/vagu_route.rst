@@ -461,8 +461,9 @@ What failed or went unchecked
   synthesized netlist's logic cells and passed in run E.
 - Hold at the fast corner is +6.9 ps at sign-off and +6.8 ps flat, from ``scan_in[39]`` into the memory
   BIST select synchronizer.
-- The layout does not repeat bit for bit on another machine: the rebuild of the same commit moved the
-  flow's routed setup from +37.1 to +33.9 ps and the top's SLVT share from 11.5% to 12.3%. Run E judged
-  the rebuilt layout.
+- The rebuild of the same commit moved the flow's routed setup from +37.1 to +33.9 ps and the top's SLVT
+  share from 11.5% to 12.3%, and run E judged that rebuilt layout. The cause was found later and was not
+  the machine: the top had been synthesized before the lane's timing view was written, and that view was
+  not a hashed input of the top's synthesis (``vagu_release.rst``).
 - DRC ran on 231 of the die's 1,152 windows, the sample that the command draws; the other windows were
   not checked.

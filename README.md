@@ -12,85 +12,98 @@ IEEE 1149.1 TAP. The specification is [doc/plan.rst](doc/plan.rst), the ports an
 [doc/interface.rst](doc/interface.rst), and the notes for chip integration are in
 [doc/integration.rst](doc/integration.rst).
 
-![Routed top with its eight lanes](runs/vagu.png)
+![Routed top with its eight lanes, release run F](runs/vagu.png)
 
 ## Status
 
-Both levels are signed off: each passes its whole sign-off run (SIGNOFF PASS), every mode at SS, TT and
-FF, DRC, LVS and IR drop included. The lane `vagu_lane` passed on its final
-layout; the top `vagu`, with its eight lanes merged into its GDS, passed in run E (2 h 56 min), built by
-`make` into an empty build folder: slack 84 of 84 items (setup +36.5 ps SS, hold +6.9 ps FF), DRC and
-LVS, 1.68% drop on VDD (11.8 mV) and 1.29% on VSS (9.0 mV) at 246.4 mW against the top's 1.8% share.
-Timed flat with its lanes, the top has +31.9 ps of setup and +6.8 ps of hold; both levels together drop
-2.75% at 1.25 times the heavier load against 3%. Run E wrote the top's figures to `runs/signoff.csv`
-(`--record`), so its `record` check had nothing to compare them with (N/A); the lane's run compared its
-own and passed. The runs are recorded in
-[runs/vagu_route.rst](runs/vagu_route.rst), the excerpts in [runs/vagu_signoff.txt](runs/vagu_signoff.txt)
-and [runs/vagu_lane_signoff.txt](runs/vagu_lane_signoff.txt). The top's cell count misses its estimate,
-which no sign-off check judges; it stands in `signoff/pending`. Every open item stands in
-`signoff/pending` or below the table.
+Release 1.0. Both levels are signed off with the release bars, in release run F: one `make signoff` from a
+clean clone of commit `e466f95` into an empty build folder, which rebuilt both levels from synthesis to GDS
+and ran `signoff run --release` on each, and then the project's own checks. The lane `vagu_lane` passed in
+10 minutes and the top `vagu`, with its eight lanes merged into its GDS, in 2 h 40 min (SIGNOFF PASS, every
+mode at SS, TT and FF, DRC, LVS and IR drop included). The top's `record` check compared its figures with
+`runs/signoff.csv` and passed. Nothing is open: `signoff/pending` is gone. The hand-off views of release
+1.0 are those that `make handoff` builds from run F's databases (below). No design input has changed since
+run F, so it serves as the release run of every later commit until one does. The record is
+[runs/vagu_release.rst](runs/vagu_release.rst), with the command's output in
+[runs/vagu_release_signoff.txt](runs/vagu_release_signoff.txt).
 
-The RTL is frozen. The die outline is 472.12 x 236.25 um (111,538 um2, 2.00:1), from the routed top of
-[runs/vagu_route.rst](runs/vagu_route.rst): lanes of 84.94 x 76.95 um sized at 54% utilization, strips
-derived from their wires and cells, a 44 um spine and channels of at most 12 um. The floorplan now holds
-the die at this outline. An RTL change needs a reason from a report, a review or a failing test, named in
-its commit message. One change has followed freeze: the reset synchronizers' test bypass, after the top's
-crossing report (C1 in [doc/design_review.rst](doc/design_review.rst)).
+The RTL is frozen. The die outline is 472.12 x 236.25 um (111,538 um2, 2.00:1): lanes of 84.94 x 76.95 um
+sized at 54% utilization, strips derived from their wires and cells, a 44 um spine and channels of at most
+12 um ([doc/plan.rst](doc/plan.rst)). Both levels meet the locked outline goals (111,540 and 6,537 um2). An
+RTL change needs a reason from a report, a review or a failing test, named in its commit message.
 
 ## Targets and results
 
-Targets are the specification's, at SS 0.63 V 100 C with 5% OCV (hold at FF too). Each figure names
-the run that made it; the run records are in [runs/](runs/).
+Targets are the specification's, at SS 0.63 V 100 C with 5% OCV (hold at FF too). Every figure below is of
+release run F's layout, from the sign-off runs of run F or from the project's scripts on its databases.
 
-| target | limit | measured | run |
+| target | limit | measured | from |
 |---|---|---|---|
-| core clock, all modes | 909 ps | lane: setup +121.3 ps SS, hold +8.8 ps FF, every mode | lane sign-off, `runs/vagu_lane_signoff.txt` |
-| | | top: setup +36.5 ps SS, hold +6.9 ps FF, every mode (sign-off `slack`, 84 of 84, run E, SIGNOFF PASS) | `runs/vagu_signoff.txt` |
-| | | flat, top and lanes, every mode: setup +31.9 ps SS, hold +6.8 ps FF, 4.6 and 0.1 ps under the top's own sign-off (run E's parasitics, netlists and report) | `make measure-flat-timing`, `runs/vagu_route.rst` |
-| AXI4-Lite 550 MHz, TCK 25 MHz, shift 100 MHz | | constrained and timed in every mode; lane shift setup +4.8 ns | lane sign-off |
-| uncertainty, port budgets | 27/8 ps; 365/455/410/910 ps | held by the sign-off `sdc` check on both levels | lane sign-off, top run E |
-| clock insertion, top and lanes together | 590 ps | 525.5 ps SS | `make measure-clock`, final layout, run E's parasitics |
-| clock skew, top and lanes together | 100 ps | 52.8 ps SS over all `clk` flops | `make measure-clock`, final layout, run E's parasitics |
-| SLVT share | 28% | lane 4.5%, top 12.3% | `make measure-floorplan`, final layout |
+| core clock, all modes | 909 ps | lane: setup +121.3 ps SS, hold +8.8 ps FF | sign-off `slack` |
+| | | top: setup +42.7 ps SS, hold +8.6 ps FF (84 of 84 items) | sign-off `slack` |
+| | | flat, top and lanes: setup +43.9 ps SS, hold +6.7 ps FF, every mode, with run F's sign-off netlists and parasitics | `make measure-flat-timing` |
+| AXI4-Lite 550 MHz, TCK 25 MHz, shift 100 MHz | | constrained and timed in every mode; lane shift setup +4.8 ns, top +211 ps | sign-off `slack`, `sdc` |
+| uncertainty, port budgets | 27/8 ps; 365/455/410/910 ps | held by the `sdc` check on both levels | sign-off `sdc` |
+| clock insertion, top and lanes together | 590 ps | 521.0 ps SS | `make measure-clock` |
+| clock skew, top and lanes together | 100 ps | 46.4 ps SS over all `clk` flops | `make measure-clock` |
+| SLVT share | 28% | lane 4.5%, top 11.5% | `make measure-floorplan` |
 | lane utilization | 54% | 54.0% at the floorplan, 58.6% placed and filled | `make measure-floorplan` |
 | plain top channels | 12 um | 11.970 um at the widest | `make measure-floorplan` |
-| static IR drop at 1.25x the heavier load | 3% over both levels | lane 0.65% (0.52% at 1.0x against its 0.6% share); top 1.68% VDD, 1.29% VSS at 1.0x against its 1.8% share (2.10% at 1.25x); both levels 2.75% at 1.25x | lane sign-off; top run E, `runs/vagu_signoff.txt`; `make measure-ir` |
-| scan chains | 64, longest within 5% | 64 chains of 789 to 791 flops (0.25%), shift passes on the routed netlists | `make scan-shift-top netlist-report-top` on the final netlists, `runs/vagu_route.rst` |
-| memory BIST, all 24 macros | 50,000 cycles | 1,549 cycles through the TAP, all pass, in RTL and on both levels' final netlists | top bench `mbist`, `make bist-netlist` |
-| throughput without conflicts | 8 elements a cycle | 8.000 (stream), 8.000 (length-8 operations back to back) | top bench `stream` |
+| static IR drop at 1.25x the heavier load | 3% over both levels | top 1.37% VDD, 1.23% VSS at 1.0x against its 1.8% share (1.71% at 1.25x); lane 0.52% (0.65% at 1.25x); both levels 2.37% at 1.25x | sign-off `ir`, `make measure-ir` |
+| scan chains | 64, longest within 5% | 64 chains of 789 to 791 flops (0.25%), every flop at its predicted bit in the shift simulation | `make scan-shift-top` on the final netlists |
+| memory BIST, all 24 macros | 50,000 cycles | 1,572 `clk` cycles from the start to `op_ready`, all 24 pass, from the SVF test program replayed through the TAP on both levels' final netlists | `make bist-netlist` |
+| throughput without conflicts | 8 elements a cycle | 8.000 | top bench `stream` (sign-off `bench`) |
 | issue to bank queue | 16 cycles | 12 | top bench `stream` |
-| lane cells (estimate) | about 20,000 | 11,277 at `TLB_ENTRIES` = 24, the largest accepted | lane synthesis, `runs/vagu_lane_place.rst` |
-| top cells (estimate) | about 16,000 | 35,757, mostly credit buffers | top synthesis, run E's `size` figure, `runs/vagu_route.rst` |
-| benches, coverage, mutants | 90% lines and branches | top 99.5% / 96.8%, mutants 29 of 30; lane 100% / 100%, 30 of 30 | `runs/function.rst` |
+| cells as placed, top and eight lanes (estimate) | about 176,000 | 193,401 (top 84,425, each lane 13,622), with 2,143,015 fill and decap and 17,133 taps beside them | `make measure-floorplan` |
+| lane cells, synthesized (estimate) | about 20,000 | 11,274 at `TLB_ENTRIES` = 24, the largest accepted | sign-off `size` |
+| top cells, synthesized (estimate) | about 16,000 | 35,751, mostly credit buffers; the specification's planned size is corrected to 36,000 | sign-off `size` |
+| benches, coverage, mutants | 90% lines and branches | top 99.5% / 97.0%, mutants 29 of 30 and 19 of 20; lane 100% / 100%, 30 of 30 and 20 of 20 | sign-off `coverage`, `mutants`, [runs/function.rst](runs/function.rst) |
 
-Open points:
+Of the two surviving top mutants, the crossbar's is proved equal to the RTL by k-induction under the
+coalescer's handshake (`make prove-crossbar-marker`). The queue's is argued unreachable in
+[runs/function.rst](runs/function.rst) and not proved.
 
+## Hand-off
+
+`make handoff` writes into `build/handoff/`, from the final databases, for the top (`vagu/`) and the lane
+(`vagu_lane/`): the GDS (the top with the lane layout merged in), the LEF abstract, a Liberty timing model
+and SPEF for each of the slow, typical and fast corners, the scan-stitched final netlist, and SDC files for
+the func, shift, capture and bist modes at the slow and fast corners, written from the timer so that they
+stand on their own. Beside them stand the chain description of all 64 chains and the lane's 8
+(`chains/`), the BIST test program as an SVF file (`bist/vagu_mbist.svf`), and `MANIFEST.tsv` with each
+file's size, SHA-256 and the commit. The integration notes ([doc/integration.rst](doc/integration.rst))
+describe every file, and the top's model and the written SDC files were compared with the full top's port
+timing (`make check-model-top`, `make check-handoff-sdc`).
+
+## Open points
+
+Nothing is open for sign-off. These limits of the design and of its checks remain:
+
+- The register files have only a typical timing model, so every path through them, and the IR figures near
+  them, are estimates.
+- DRC is sampled: run F and two further draws checked 434 of the top's 1,152 windows with no violation,
+  and the other windows were not checked.
 - The top's IR figures assume a 16 um pad at each bump, with cuts onto the M9 straps of its rail beneath
-  it, as the integration notes require; sign-off draws each lane's current at the centres of its supply
-  pins, and the grid has a strap pair over each lane's middle for that.
-- The top synthesizes to 35,757 cells against its 16,000 estimate and the 32,000 ceiling that the limits
-  note: the bank slices (5,568 flops), coalescer FIFOs (2,752) and register-file slices (1,024) are sized
-  by their credit loops (see the specification).
-- The lane is 56% of its 20,000-cell estimate at the largest micro-TLB that the plan accepts.
+  it, as the integration notes require. Sign-off draws each lane's current at the centres of its supply
+  pins.
+- Hold at FF has 8.6 ps at the top's own sign-off and 6.7 ps flat, against 0 ps.
 - Several lane inputs (`seq_valid`, `xbar_valid`, `vrf_valid`, `tlb_rsp_valid`, credits, `cfg_flush`) pass
   the synchronous reset's AND gate before their first register, where the plan allows only a buffer; the
   layout puts a buffer on each port and timing passes.
 - The crossing entries for `trst_n` at the TAP and for the pin resets in capture mode are of the kind
   that the command takes on their written reason without checking the structure.
-- Hold at the top's fast corner has 6.9 ps to spare at sign-off and 6.8 ps flat, from `scan_in[39]` into the
-  memory BIST select synchronizer; setup at the slow corner has 36.5 ps, from `bank_ready[2]` into a bank
-  slice.
-- The top's VDD drop, 1.68% at the workload, leaves 0.12 points of its 1.8% share, at a clock buffer in
-  the west strip.
-- The register files have only a typical timing model, so every path through them, and the IR figures near
-  them, are estimates.
+- The crossbar mutant proof assumes the coalescer's handshake (`merge_valid` only with `merge_ready`); the
+  crossbar alone, without it, behaves differently.
+- The handed-off SDC files carry no comments, so the written reason of each exception stands only in the
+  project's constraints.
 
 ## Building and checking
 
 The project needs the installed `signoff` command, which signs the design off; only its verdict
 SIGNOFF PASS counts as signed off. The synthesis, layout, simulation and equivalence tools and the
 steps each runs are listed in [tools/README.rst](tools/README.rst). OpenROAD, Yosys, Verilator,
-KLayout and the ASAP7 platform of OpenROAD-flow-scripts are used where they lie on the machine.
+KLayout, SymbiYosys with Yices and the ASAP7 platform of OpenROAD-flow-scripts are used where they lie on
+the machine.
 
 The test command, which CI runs:
 
@@ -103,13 +116,18 @@ scan checks. Other targets:
 | target | what it does |
 |---|---|
 | `make place-lane`, `make place-top` | synthesis through detailed placement of one level |
-| `make signoff` | both levels from a clean checkout to GDS and the sign-off runs |
+| `make signoff` | both levels from a clean checkout to GDS, their sign-off runs with the release bars, the project's own checks and the hand-off |
+| `make handoff` | the hand-off views of both levels in `build/handoff/` with their manifest (see the integration notes) |
+| `make chain-description`, `make bist-svf` | the scan chain description and the BIST test program (SVF) for the tester |
+| `make check-model-top`, `make check-handoff-sdc` | the top's timing model and the written SDC files against the full top's port timing |
+| `make prove-crossbar-marker` | the k-induction proof that the surviving crossbar mutant equals the RTL (SymbiYosys with Yices) |
 | `make model` | the Murphi model check of the bank queue (Debian package rumur) |
 | `make check-floorplan` | the placed lane against the floorplan and scan targets |
 | `make measure` | clock insertion and skew, flat timing of every mode, IR drop at the heavier load, SLVT share, utilization and channels, over both levels |
-| `make bist-netlist` | memory BIST through the TAP on both levels' final netlists, in Verilator |
+| `make bist-netlist` | the BIST test program replayed through the TAP on both levels' final netlists, in Verilator |
 | `make flat-top` | the top and its eight lanes timed flat at the slow and fast corners |
 
 `build/` holds every result and is never committed. Short excerpts of sign-off reports, layout
 pictures and the run records are in [runs/](runs/), with the table of runs in
-[runs/README.rst](runs/README.rst). Open items stand in `signoff/pending`.
+[runs/README.rst](runs/README.rst). Open sign-off items would stand in `signoff/pending`, which release 1.0
+does not need.
