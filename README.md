@@ -96,6 +96,9 @@ Nothing is open for sign-off. These limits of the design and of its checks remai
   crossbar alone, without it, behaves differently.
 - The handed-off SDC files carry no comments, so the written reason of each exception stands only in the
   project's constraints.
+- `read_timing` in `flow/common/stage.tcl` reads no constraints when it runs under plain OpenROAD, which
+  swallows the error. Every layout stage runs it under the router, where it works, and the hand-off SDC
+  script reads its constraints itself.
 
 ## Building and checking
 
