@@ -28,12 +28,12 @@ MEASURE_CASE ?=
 measure_case = $(if $(MEASURE_CASE),--limits $(MEASURE_CASE))
 
 # ALL MEASUREMENTS
-.PHONY: measure measure-clock measure-flat-timing measure-ir measure-floorplan measure-clock-bad \
-	measure-flat-timing-bad measure-ir-bad measure-floorplan-bad
+.PHONY: measure measure-clock measure-flat-timing measure-ir measure-floorplan measure-hold measure-clock-bad \
+	measure-flat-timing-bad measure-ir-bad measure-floorplan-bad measure-hold-bad
 
 measure:
 	@status=0; \
-	for target in measure-clock measure-flat-timing measure-ir measure-floorplan; do \
+	for target in measure-clock measure-flat-timing measure-ir measure-floorplan measure-hold; do \
 		$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$target || status=1; \
 	done; \
 	exit $$status
@@ -142,6 +142,13 @@ measure-floorplan:
 		--lane-report $(MEASURE_LANE_SIGNOFF)/report.json --top-def "$(MEASURE_TOP_DEF)" --lane-lef $(MEASURE_LANE_LEF) \
 		$(measure_case) --report $(MEASURE)/floorplan.txt
 
+# HOLD CELLS
+# Each level's hold cells on its final netlist, by the pin that they delay (SI, D or other) and by unit.
+measure_hold_levels = --level vagu=$(MEASURE_TOP_NETLIST) --level vagu_lane=$(MEASURE_LANE_NETLIST)
+
+measure-hold:
+	@python3 scripts/measure_hold.py $(measure_hold_levels) $(measure_case) --report $(MEASURE)/hold.txt
+
 # CASES THAT MUST FAIL
 # Each verdict runs again on the measured figures with limits tightened by a case file, and must fail with
 # the miss that the case provokes.
@@ -172,3 +179,7 @@ measure-floorplan-bad:
 		--lane-synth build/vagu_lane/synth/synth.v --lane-report $(MEASURE_LANE_SIGNOFF)/report.json \
 		--top-def "$(MEASURE_TOP_DEF)" --lane-lef $(MEASURE_LANE_LEF), \
 		tests/cases/measure_floorplan_tight.toml,vagu_lane SLVT .* over 2%.*channel u_lane0-u_lane1 .* over 8.0 um)
+
+measure-hold-bad:
+	@$(call must_fail,hold,python3 scripts/measure_hold.py $(measure_hold_levels), \
+		tests/cases/measure_hold_tight.toml,vagu hold cells .* over 100; vagu SI hold cells .* over 10)
