@@ -101,13 +101,7 @@ foreach iterm $clock_sinks {
     if {$iterm in $lane_iterms} continue
     set box [[$iterm getInst] getBBox]
     set x [um [expr {([$box xMin] + [$box xMax]) / 2}]]
-    set nearest 0
-    for {set column 1} {$column < 4} {incr column} {
-        if {abs($x - [lindex $columns $column]) < abs($x - [lindex $columns $nearest])} {
-            set nearest $column
-        }
-    }
-    dict lappend column_sinks $nearest $iterm
+    dict lappend column_sinks [nearest_column $x $columns] $iterm
 }
 foreach iterm $clock_sinks {
     $iterm disconnect

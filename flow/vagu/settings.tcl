@@ -124,6 +124,9 @@ set scan_exclude {u_tap.* *reset_sync.* u_trst_sync.*}
 set sync_first_stages {*sync*stage1*}
 set lockup_latch DLLx1_ASAP7_75t_R
 
+# Height of the bands of rows in which a chain runs through a clock group, about two leaf clusters of the tree
+set scan_band 5.0
+
 # Timing views of the lane, one a corner, read before the database so that the lanes link to them.
 proc read_lane_timing {{corners {}}} {
     global lane_views
@@ -199,6 +202,31 @@ proc scan_area {cells} {
         set area [expr {$area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
     }
     return $area
+}
+
+# CLOCK COLUMNS
+# The core clock reaches the top's own sinks through one tap a lane column, placed at the x of the column's
+# lane clock pins. A sink hangs from the tap nearest in x, ties going west.
+proc lane_clock_columns {} {
+    set columns {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] ne "vagu_lane"} continue
+        regexp {(\d+)$} [$inst getName] -> lane
+        if {$lane >= 4} continue
+        lassign [[$inst findITerm clk] getAvgXY] found x y
+        lappend columns [list $lane [ord::dbu_to_microns $x]]
+    }
+    return [lmap entry [lsort -integer -index 0 $columns] {lindex $entry 1}]
+}
+
+proc nearest_column {x columns} {
+    set nearest 0
+    for {set column 1} {$column < [llength $columns]} {incr column} {
+        if {abs($x - [lindex $columns $column]) < abs($x - [lindex $columns $nearest])} {
+            set nearest $column
+        }
+    }
+    return $nearest
 }
 
 # The clock port behind a flop's clock pin, through clock gates and buffers.
