@@ -332,7 +332,7 @@ report_checks -path_delay min -digits 1 >> $reports/before_repair_hold.txt
 # worse in flat timing than in their views.
 repair_design
 repair_timing -setup -setup_margin 10
-repair_timing -hold -hold_margin 5
+repair_hold 5
 
 # Hold cells and the cells they moved leave some scan enable branches long. Their repair puts small
 # buffers on long wires too, so setup is repaired once more after it.

@@ -62,10 +62,14 @@ set cells_before [cell_state]
 set pins_before [net_pins]
 
 # REPAIR
+# Electrical repair runs only on a slew, capacitance or fanout miss. Without one it still buffers long
+# nets, and on the lane-to-coalescer wires three such buffers took 12 ps of setup slack.
 global_route -start_incremental
-repair_design
+if {$electrical_count > 0} {
+    repair_design
+}
 repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin
 
 # PLACEMENT OF NEW AND RESIZED CELLS
 # Cells that the repair left alone are locked, so only new and resized cells move.

@@ -23,7 +23,7 @@ report_corners $reports/global_route.txt
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 5
-repair_timing -hold -hold_margin 5
+repair_hold 5
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing

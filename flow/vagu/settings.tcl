@@ -115,6 +115,18 @@ set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_*}
 # PLACEMENT
 set placement_density 0.55
 
+# HOLD REPAIR
+# The kit's hold buffers give about twice the delay of BUFx4 on the same footprint, so hold repair may use
+# them, although the tiny-drive pattern above bars them from every other step. Every end is repaired up to
+# the margin, and an end that already meets it gets no padding beyond it.
+set hold_cells {HB*xp67_ASAP7_75t_*}
+
+proc repair_hold {margin} {
+    unset_dont_use $::hold_cells
+    repair_timing -hold -hold_margin $margin -hold_missed_only
+    set_dont_use $::hold_cells
+}
+
 # SCAN
 # TAP flops run on tck with an asynchronous reset, and reset synchronizer stages have one too; neither has
 # a scan twin, and the tester drives both directly.
