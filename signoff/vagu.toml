@@ -159,7 +159,7 @@ load_ff = 4.0
 [[allow]]
 what = "latch"
 names = ["scan_lockup_*"]
-reason = "lockup latches of the scan chains, open while their clock is low, at each step from a top segment into a lane and at each change between clk and aclk"
+reason = "lockup latches of the scan chains, open while their clock is low, at each step from a top segment into a lane and at each change of clock group within a segment (a clock gate, a column tap of clk, or aclk)"
 
 [[allow]]
 what = "constant_output"
