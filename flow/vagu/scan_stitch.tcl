@@ -143,11 +143,34 @@ proc region_order {region_flops} {
     return $order
 }
 
+# SYNCHRONIZER FIRST STAGES
+# A synchronizer's first stage may feed nothing but its second stage and the next flop on its chain, so
+# no lockup latch may follow it. A segment never ends on one, and one that ends its clock group's run takes
+# the group of the flop after it, so that the latch comes before it.
+proc first_stage {flop} {
+    foreach pattern $::sync_first_stages {
+        if {[string match $pattern [[lindex $flop 0] getName]]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+proc keep_first_stages_inside {piece} {
+    if {[first_stage [lindex $piece end]]} {
+        set piece [lreplace $piece end-1 end [lindex $piece end] [lindex $piece end-1]]
+    }
+    for {set index [expr {[llength $piece] - 2}]} {$index >= 0} {incr index -1} {
+        if {[first_stage [lindex $piece $index]]} {
+            lset piece $index 4 [lindex $piece [expr {$index + 1}] 4]
+        }
+    }
+    return $piece
+}
+
 # SEGMENTS
 # Each region's order is cut into eight equal segments, which feed the lane's scan inputs west to east.
-# A segment runs towards the end nearer its lane input. A segment that ended on a synchronizer's first
-# stage would shift into a flop that may go metastable in function, so such a flop trades places with the
-# one before it.
+# A segment runs towards the end nearer its lane input.
 set segments [dict create]
 dict for {lane region_flops} $regions {
     foreach piece [cut [region_order $region_flops] $lane_chains] pin [dict get $lane_inputs $lane] {
@@ -157,12 +180,7 @@ dict for {lane region_flops} $regions {
         if {abs($first_x - $pin_x) + abs($first_y - $pin_y) < abs($last_x - $pin_x) + abs($last_y - $pin_y)} {
             set piece [lreverse $piece]
         }
-        foreach pattern $sync_first_stages {
-            if {[string match $pattern [[lindex $piece end 0] getName]]} {
-                set piece [lreplace $piece end-1 end [lindex $piece end] [lindex $piece end-1]]
-            }
-        }
-        dict set segments [expr {$lane * $lane_chains + $bit}] [list $piece $iterm]
+        dict set segments [expr {$lane * $lane_chains + $bit}] [list [keep_first_stages_inside $piece] $iterm]
     }
 }
 
