@@ -111,7 +111,8 @@ Test
 ----
 
 The block has 64 scan chains (``scan_in[k]`` to ``scan_out[k]``), each a top segment followed by a lane
-chain, with lockup latches where a chain enters a lane or changes between ``clk`` and ``aclk``. Shift is
+chain, with lockup latches where a chain enters a lane or changes clock group (a clock gate, a column tap
+of ``clk``, or ``aclk``). Shift is
 100 MHz with ``test_mode`` and ``scan_en`` high, and capture runs at speed with ``aclk`` divided. The TAP
 flops and the reset synchronizers are not on the chains.
 
@@ -120,8 +121,8 @@ Chain description
 
 ``make chain-description`` writes the chains for the test program from the final netlists and DEFs of both
 levels: ``build/handoff/chains/vagu.chains`` for the 64 chains of the block, each through its lane, and
-``vagu_lane.chains`` for the lane's own 8 chains. On the layout of release run F the top chains hold 789 to 791
-flops with 67 lockup latches, and 74 ``aclk`` flops lead three of them. The lane chains hold 551 or 552
+``vagu_lane.chains`` for the lane's own 8 chains. On layout G the top chains hold 789 to 791 flops with 394
+lockup latches, and the 74 ``aclk`` flops stand together in one of them. The lane chains hold 551 or 552
 flops on ``clk`` alone. The chains are stitched by the project's own script, so the final DEFs have no
 SCANCHAINS section, and this description is the only record of the order.
 

@@ -106,10 +106,11 @@ the lane's units came out smaller than their estimates. The limits keep twice th
 estimates as the planned cells (32,000 and 40,000), and the size check allows 1.5 times that, so both
 levels pass it.
 
-The requirement counts about 176,000 cells as placed. The final layouts of release run F hold 84,425
-standard cells in the top and 13,622 in each lane, 193,401 together, with fill, decap and tap cells left
-out (``make measure-floorplan``). Repair and the clock trees add the difference to the synthesized
-counts: 9,137 hold buffers and 1,543 clock buffers in the top alone.
+The requirement counts about 176,000 cells as placed. The final layouts of layout G hold 77,535 standard
+cells in the top and 13,622 in each lane, 186,511 together, with fill, decap and tap cells left out
+(``make measure-floorplan``). Repair and the clock trees add the difference to the synthesized counts:
+1,415 hold buffers and 1,807 clock buffers in the top alone. Release run F's top held 84,425 cells, 9,137
+of them hold buffers, before its chains were stitched by clock group (``runs/vagu_hold.rst``).
 
 ==============================  ==================================  ===================================
 figure                          lane                                top
@@ -119,13 +120,13 @@ requirement's estimate          20,000 cells at 16 entries          16,000 cells
 planned size (corrected)        11,300 cells at 24 entries          36,000 cells
 synthesis, run F                11,277 cells, 4,414 registers,      35,759 cells, 15,376 registers
                                 24 entries
-placed, run F                   13,622 cells, 75,780 fill and       84,425 cells, 1,536,775 fill and
+placed, layout G                13,622 cells, 75,780 fill and       77,535 cells, 1,554,143 fill and
                                 decap, 895 taps, in each of eight   decap, 9,973 taps
 planned cells in the limits     40,000 (size check 60,000)          32,000 (size check 48,000)
 ==============================  ==================================  ===================================
 
-Top and eight lanes as placed in run F: 193,401 cells against the requirement's 176,000, with 2,143,015
-fill and decap cells and 17,133 taps beside them.
+Top and eight lanes as placed in layout G: 186,511 cells against the requirement's 176,000, with 2,160,383
+fill and decap cells and 17,133 taps beside them (193,401 in run F).
 
 Pipeline and latency
 --------------------
@@ -423,14 +424,18 @@ Scan is full scan with mux-D flops and the wrapped clock gate ``ICGx1_ASAP7_75t_
 
 - Each lane has 8 balanced chains, ordered by placement, with ``scan_in[7:0]`` and ``scan_out[7:0]`` on the
   spine edge.
-- The top's scan flops are cut into 64 balanced segments, ordered by placement. Chain ``k`` is
-  ``scan_in[k]``, top segment ``k``, a lockup latch, lane ``k / 8`` chain ``k mod 8``, ``scan_out[k]``.
-- A lockup latch sits at every step from the top into a lane and wherever a top segment changes between
-  ``clk`` and ``aclk``. The latch holds the shifted bit for half a cycle against the skew between the
-  two clocks. No chain crosses from one lane to another.
+- The top's scan flops are cut by place into eight regions, one for each lane, and each region into 8
+  balanced segments. Chain ``k`` is ``scan_in[k]``, top segment ``k``, a lockup latch, lane ``k / 8``
+  chain ``k mod 8``, ``scan_out[k]``.
+- Within a region the chain follows the clock tree: clock group by clock group (the flops of one clock
+  gate, or the ungated flops of one column tap), and within a group in bands of rows, so that neighbours
+  mostly share a leaf of the tree. A hop between groups shares only the trunk and would need hold repair.
+- A lockup latch sits at every step from the top into a lane and at every change of clock group, ``clk``
+  to ``aclk`` included. The latch holds the shifted bit for half a cycle against the skew between the two
+  groups. No chain crosses from one lane to another.
 - The top has 15,245 scan flops, about 238 a segment, and each lane chain 551 or 552 flops
   (``runs/vagu_lane_place.rst``). The 64 chains hold 789 to 791 flops, within 0.25% of each other, with
-  67 lockup latches (release run F, ``make netlist-report-top``).
+  394 lockup latches (layout G, ``make scan-shift-top`` on its final netlist, ``runs/vagu_hold.rst``).
 
 Flops left out of the chains:
 
