@@ -210,8 +210,28 @@ without its macros or lanes.
      - 
      - 
      - ``vagu_release.rst``, ``make measure``
+   * - layout G, scan stitched by clock group, hold buffers of the kit, run G
+     - top
+     - GDS, whole sign-off run with ``--record``, SIGNOFF PASS
+     - +14.9
+     - 0
+     - +4.8
+     - none (congestion total 99)
+     - 0 (router), DRC pass (231 windows)
+     - 11,291
+     - ``vagu_hold.rst`` (1,415 hold cells against 9,137; writes ``signoff.csv``)
+   * - release run 1.1, ``make signoff`` from a clean clone of ``df56ba6``
+     - both
+     - GDS, whole sign-off runs with ``--release``, SIGNOFF PASS, record 19 of 19
+     - +14.9
+     - 0
+     - +4.8
+     - none
+     - 0 (router), DRC pass (231 windows)
+     - 11,291
+     - ``vagu_hold.rst``, ``vagu_release11_signoff.txt`` (flat +28.6 and +3.3 ps; IR 2.48% at 1.25x)
 
 The benches, coverage and mutants of both levels are recorded in ``function.rst``.
 
-``signoff.csv`` holds the main figures that run E recorded, for the command's ``record`` check. Release
-run F compared its figures with them and stayed within 2%, so the file was not written again.
+``signoff.csv`` holds the main figures that run G recorded for the command's ``record`` check (run E's
+until release 1.0). Release run 1.1 compared its figures with them and stayed within 2%.

@@ -12,20 +12,35 @@ IEEE 1149.1 TAP. The specification is [doc/plan.rst](doc/plan.rst), the ports an
 [doc/interface.rst](doc/interface.rst), and the notes for chip integration are in
 [doc/integration.rst](doc/integration.rst).
 
-![Routed top with its eight lanes, release run F](runs/vagu.png)
+![Routed top with its eight lanes, layout G of release 1.1](runs/vagu.png)
 
 ## Status
 
-Release 1.0. Both levels are signed off with the release bars, in release run F: one `make signoff` from a
-clean clone of commit `e466f95` into an empty build folder, which rebuilt both levels from synthesis to GDS
-and ran `signoff run --release` on each, and then the project's own checks. The lane `vagu_lane` passed in
-10 minutes and the top `vagu`, with its eight lanes merged into its GDS, in 2 h 40 min (SIGNOFF PASS, every
-mode at SS, TT and FF, DRC, LVS and IR drop included). The top's `record` check compared its figures with
-`runs/signoff.csv` and passed. Nothing is open: `signoff/pending` is gone. The hand-off views of release
-1.0 are those that `make handoff` builds from run F's databases (below). No design input has changed since
-run F, so it serves as the release run of every later commit until one does. The record is
-[runs/vagu_release.rst](runs/vagu_release.rst), with the command's output in
-[runs/vagu_release_signoff.txt](runs/vagu_release_signoff.txt).
+Release 1.1. Both levels are signed off with the release bars in release run 1.1: one `make signoff` from a
+clean clone of commit `df56ba6` into an empty build folder, on 2026-12-22, which rebuilt both levels from
+synthesis to GDS, ran `signoff run --release` on each and then the project's own checks. The lane passed
+and the top, with its eight lanes merged into its GDS, passed in 2 h 5 min (SIGNOFF PASS, every mode at SS,
+TT and FF, DRC sample, LVS and IR drop included); its `record` check compared its figures with
+`runs/signoff.csv`, written by the whole run G of the same layout with `--record`, and passed 19 of 19.
+Release 1.1 changes only the top's scan stitching and hold repair: its hold cells fell from 9,137 to 1,415
+(see [runs/vagu_hold.rst](runs/vagu_hold.rst)). The command's output is in
+[runs/vagu_release11_signoff.txt](runs/vagu_release11_signoff.txt).
+
+Release 1.0 stays rebuildable: `make signoff` from a clean clone of commit `e466f95` (release run F, record
+[runs/vagu_release.rst](runs/vagu_release.rst), output
+[runs/vagu_release_signoff.txt](runs/vagu_release_signoff.txt)).
+
+| figure | release 1.0 (run F) | release 1.1 (release run 1.1) |
+|---|---|---|
+| top hold cells (SI, D, other) | 9,137 (4,830, 1,137, 3,170) | 1,415 (44, 827, 544) |
+| lane hold cells (SI, D, other) | 1,120 (187, 636, 297) | 1,120 (187, 636, 297) |
+| top placed cells; with eight lanes | 84,425; 193,401 | 77,535; 186,511 |
+| top cell area | 11,806 um2 | 11,291 um2 |
+| top's own power; total | 23.0 mW; 245.85 mW | 22.9 mW; 245.70 mW |
+| setup SS, hold FF at sign-off | +42.7 ps, +8.6 ps | +14.9 ps, +4.8 ps |
+| flat setup SS, hold FF | +43.9 ps, +6.7 ps | +28.6 ps, +3.3 ps |
+| clock insertion, skew | 521.0 ps, 46.4 ps | 533.0 ps, 34.0 ps |
+| top routed wire length; overflow | 935,515 um; none | 912,413 um; none |
 
 The RTL is frozen. The die outline is 472.12 x 236.25 um (111,538 um2, 2.00:1): lanes of 84.94 x 76.95 um
 sized at 54% utilization, strips derived from their wires and cells, a 44 um spine and channels of at most
@@ -35,26 +50,26 @@ RTL change needs a reason from a report, a review or a failing test, named in it
 ## Targets and results
 
 Targets are the specification's, at SS 0.63 V 100 C with 5% OCV (hold at FF too). Every figure below is of
-release run F's layout, from the sign-off runs of run F or from the project's scripts on its databases.
+release run 1.1's layout, from its sign-off runs or from the project's scripts on its databases.
 
 | target | limit | measured | from |
 |---|---|---|---|
 | core clock, all modes | 909 ps | lane: setup +121.3 ps SS, hold +8.8 ps FF | sign-off `slack` |
-| | | top: setup +42.7 ps SS, hold +8.6 ps FF (84 of 84 items) | sign-off `slack` |
-| | | flat, top and lanes: setup +43.9 ps SS, hold +6.7 ps FF, every mode, with run F's sign-off netlists and parasitics | `make measure-flat-timing` |
+| | | top: setup +14.9 ps SS, hold +4.8 ps FF (84 of 84 items) | sign-off `slack` |
+| | | flat, top and lanes: setup +28.6 ps SS, hold +3.3 ps FF, every mode, with release run 1.1's sign-off netlists and parasitics | `make measure-flat-timing` |
 | AXI4-Lite 550 MHz, TCK 25 MHz, shift 100 MHz | | constrained and timed in every mode; lane shift setup +4.8 ns, top +211 ps | sign-off `slack`, `sdc` |
 | uncertainty, port budgets | 27/8 ps; 365/455/410/910 ps | held by the `sdc` check on both levels | sign-off `sdc` |
-| clock insertion, top and lanes together | 590 ps | 521.0 ps SS | `make measure-clock` |
-| clock skew, top and lanes together | 100 ps | 46.4 ps SS over all `clk` flops | `make measure-clock` |
-| SLVT share | 28% | lane 4.5%, top 11.5% | `make measure-floorplan` |
+| clock insertion, top and lanes together | 590 ps | 533.0 ps SS | `make measure-clock` |
+| clock skew, top and lanes together | 100 ps | 34.0 ps SS over all `clk` flops | `make measure-clock` |
+| SLVT share | 28% | lane 4.5%, top 16.1% | `make measure-floorplan` |
 | lane utilization | 54% | 54.0% at the floorplan, 58.6% placed and filled | `make measure-floorplan` |
 | plain top channels | 12 um | 11.970 um at the widest | `make measure-floorplan` |
-| static IR drop at 1.25x the heavier load | 3% over both levels | top 1.37% VDD, 1.23% VSS at 1.0x against its 1.8% share (1.71% at 1.25x); lane 0.52% (0.65% at 1.25x); both levels 2.37% at 1.25x | sign-off `ir`, `make measure-ir` |
-| scan chains | 64, longest within 5% | 64 chains of 789 to 791 flops (0.25%), every flop at its predicted bit in the shift simulation | `make scan-shift-top` on the final netlists |
+| static IR drop at 1.25x the heavier load | 3% over both levels | top 1.46% at 1.0x against its 1.8% share (1.82% at 1.25x); lane 0.52% (0.65% at 1.25x); both levels 2.48% at 1.25x | sign-off `ir`, `make measure-ir` |
+| scan chains | 64, longest within 5% | 64 chains of 789 to 791 flops (0.25%), 394 lockup latches, every flop at its predicted bit in the shift simulation | `make scan-shift-top` on the final netlists |
 | memory BIST, all 24 macros | 50,000 cycles | 1,572 `clk` cycles from the start to `op_ready`, all 24 pass, from the SVF test program replayed through the TAP on both levels' final netlists | `make bist-netlist` |
 | throughput without conflicts | 8 elements a cycle | 8.000 | top bench `stream` (sign-off `bench`) |
 | issue to bank queue | 16 cycles | 12 | top bench `stream` |
-| cells as placed, top and eight lanes (estimate) | about 176,000 | 193,401 (top 84,425, each lane 13,622), with 2,143,015 fill and decap and 17,133 taps beside them | `make measure-floorplan` |
+| cells as placed, top and eight lanes (estimate) | about 176,000 | 186,511 (top 77,535, each lane 13,622), with 2,160,383 fill and decap and 17,133 taps beside them | `make measure-floorplan` |
 | lane cells, synthesized (estimate) | about 20,000 | 11,274 at `TLB_ENTRIES` = 24, the largest accepted | sign-off `size` |
 | top cells, synthesized (estimate) | about 16,000 | 35,751, mostly credit buffers; the specification's planned size is corrected to 36,000 | sign-off `size` |
 | benches, coverage, mutants | 90% lines and branches | top 99.5% / 97.0%, mutants 29 of 30 and 19 of 20; lane 100% / 100%, 30 of 30 and 20 of 20 | sign-off `coverage`, `mutants`, [runs/function.rst](runs/function.rst) |
@@ -81,12 +96,14 @@ Nothing is open for sign-off. These limits of the design and of its checks remai
 
 - The register files have only a typical timing model, so every path through them, and the IR figures near
   them, are estimates.
-- DRC is sampled: run F and two further draws checked 434 of the top's 1,152 windows with no violation,
-  and the other windows were not checked.
+- DRC is sampled: each sign-off run draws 231 of the top's 1,152 windows. On release 1.0's layout, run F and
+  two further draws checked 434 windows with no violation. On release 1.1's layout, run G and release run 1.1
+  found none in their draws; seeds 1 and 2 were not run on it, and the other windows were not checked.
 - The top's IR figures assume a 16 um pad at each bump, with cuts onto the M9 straps of its rail beneath
   it, as the integration notes require. Sign-off draws each lane's current at the centres of its supply
   pins.
-- Hold at FF has 8.6 ps at the top's own sign-off and 6.7 ps flat, against 0 ps.
+- Hold at FF has 4.8 ps at the top's own sign-off and 3.3 ps flat, against 0 ps (release 1.0: 8.6 and 6.7 ps).
+  Hold repair pads no end beyond the 5 ps margin, and the top's port paths still carry most of its hold cells.
 - Several lane inputs (`seq_valid`, `xbar_valid`, `vrf_valid`, `tlb_rsp_valid`, credits, `cfg_flush`) pass
   the synchronous reset's AND gate before their first register, where the plan allows only a buffer; the
   layout puts a buffer on each port and timing passes.
