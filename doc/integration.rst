@@ -11,8 +11,8 @@ Clocks
 
 - ``clk`` arrives at the southwest corner from the core's clock spine, and ``aclk`` beside it. The block's
   insertion from the ``clk`` pin to its registers, lanes included, is at most 590 ps. The project's flat
-  measurement gives 521.0 ps at SS for the latest register and 46.4 ps of skew over every ``clk`` register
-  of both levels on the layout of release run F (``make measure-clock``). The Liberty views carry the
+  measurement gives 533.0 ps at SS for the latest register and 34.0 ps of skew over every ``clk`` register
+  of both levels on the layout of release run 1.1 (``make measure-clock``; 521.0 and 46.4 ps in release run F). The Liberty views carry the
   insertion as the timer finds it (section Timing models), and the core balances its side to it.
 - ``aclk`` comes from the core's clock generator as ``clk`` divided by two, with its rising edges on every
   other rising edge of ``clk``. The block times every AXI4-Lite port against ``aclk`` and the crossing into

@@ -719,6 +719,9 @@ top, first grid, bumps as sources      6.10% VDD, 4.95% VSS          1.8%    ``r
 top, final grid, 245.8 mW (run F)      1.37% VDD, 1.23% VSS          1.8%    ``runs/vagu_release.rst``
 top, 1.25 times (run F)                1.71%                         2.25%   ``make measure-ir``
 both levels, 1.25 times (run F)        2.37%                         3%      ``make measure-ir``
+top, 245.7 mW (release run 1.1)        1.46% (worse rail)            1.8%    ``runs/vagu_release11_signoff.txt``
+top, 1.25 times (release run 1.1)      1.82%                         2.25%   ``make measure-ir``
+both levels, 1.25 times (rel. run 1.1) 2.48%                         3%      ``make measure-ir``
 =====================================  ============================  ======  ===========================
 
 Both lane peaks sit at the index buffer and at the register files' clock buffer beside it, whose current
@@ -779,8 +782,8 @@ synchronous that path is timed as one ``clk`` cycle. ``lane_id`` is a different 
 is timed like any other input. The top's own port budgets are in the integration notes.
 
 Flat timing of the routed top with its eight routed lanes, each level with its own sign-off parasitics,
-has +43.9 ps of setup slack at SS and +6.7 ps of hold slack at FF in release run F (``make
-measure-flat-timing``). The worst setup path runs from ``tlb_rsp_valid`` into the TLB arbiter and the worst
+has +28.6 ps of setup slack at SS and +3.3 ps of hold slack at FF in release run 1.1, and had +43.9 and
++6.7 ps in release run F (``make measure-flat-timing``). In release run F the worst setup path runs from ``tlb_rsp_valid`` into the TLB arbiter and the worst
 hold path from ``vrf_data[357]`` into a VRF slice, both inside the top, so no path across a lane's edge is
 worse.
 
