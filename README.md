@@ -23,7 +23,9 @@ and the top, with its eight lanes merged into its GDS, passed in 2 h 5 min (SIGN
 TT and FF, DRC sample, LVS and IR drop included); its `record` check compared its figures with
 `runs/signoff.csv`, written by the whole run G of the same layout with `--record`, and passed 19 of 19.
 Release 1.1 changes only the top's scan stitching and hold repair: its hold cells fell from 9,137 to 1,415
-(see [runs/vagu_hold.rst](runs/vagu_hold.rst)). The command's output is in
+(see [runs/vagu_hold.rst](runs/vagu_hold.rst)). `make signoff` ended with status 0: the project's own checks passed and `make handoff` rebuilt every view
+with its manifest (37 files, [runs/vagu_release11_manifest.tsv](runs/vagu_release11_manifest.tsv)), and the
+model, hand-off SDC and crossbar proof steps passed. The command's output is in
 [runs/vagu_release11_signoff.txt](runs/vagu_release11_signoff.txt).
 
 Release 1.0 stays rebuildable: `make signoff` from a clean clone of commit `e466f95` (release run F, record
