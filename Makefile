@@ -16,7 +16,7 @@ LANE_SETTINGS := flow/common/stage.tcl flow/vagu_lane/settings.tcl $(sort $(wild
 	tools/tools.mk tools/layout_hooks.tcl
 
 .PHONY: synth-lane floorplan-lane place-lane cts-lane route-lane eco-lane gds-lane views-lane signoff-lane ci-flow \
-	equiv-lane check-floorplan check-floorplan-bad pictures-lane early-lane clean FORCE
+	equiv-lane check-floorplan check-floorplan-bad check-constrained-bad pictures-lane early-lane clean FORCE
 
 # STAGE INPUTS
 # Each stage keeps a hash of its inputs' content. The hash file is rewritten only when the content changes,
@@ -51,15 +51,19 @@ $(LANE)/pdn/inputs.sha256: $(LANE)/floorplan/floorplan.odb flow/vagu_lane/pdn.tc
 $(LANE)/scan_swap/inputs.sha256: $(LANE)/pdn/pdn.odb flow/vagu_lane/scan_swap.tcl $(LANE_SETTINGS)
 $(LANE)/place/inputs.sha256: $(LANE)/scan_swap/scan_swap.odb flow/vagu_lane/place.tcl $(LANE_SETTINGS)
 $(LANE)/scan_stitch/inputs.sha256: $(LANE)/place/place.odb flow/vagu_lane/scan_stitch.tcl $(LANE_SETTINGS)
+# Synthesis writes its threshold report beside the netlist; the spares are sized from its cell count.
+$(LANE)/synth/vt_share.txt: $(LANE)/synth/synth.v ;
 $(LANE)/detail_place/inputs.sha256: $(LANE)/scan_stitch/scan_stitch.odb flow/vagu_lane/detail_place.tcl $(LANE_SETTINGS)
-$(LANE)/cts/inputs.sha256: $(LANE)/detail_place/detail_place.odb flow/vagu_lane/cts.tcl $(LANE_SETTINGS)
+$(LANE)/spares/inputs.sha256: $(LANE)/detail_place/detail_place.odb $(LANE)/synth/vt_share.txt flow/vagu_lane/spares.tcl \
+	flow/common/spares.tcl $(LANE_SETTINGS)
+$(LANE)/cts/inputs.sha256: $(LANE)/spares/spares.odb flow/vagu_lane/cts.tcl $(LANE_SETTINGS)
 $(LANE)/route/inputs.sha256: $(LANE)/cts/cts.odb flow/vagu_lane/route.tcl $(LANE_SETTINGS)
 
 define layout_stage
 $(LANE)/$(1)/$(1).odb: $(LANE)/$(1)/inputs.sha256
 	$$(call run_layout,flow/vagu_lane/$(1).tcl,$(LANE)/$(1)/$(1).log)
 endef
-$(foreach stage,floorplan pdn scan_swap place scan_stitch detail_place cts route,$(eval $(call layout_stage,$(stage))))
+$(foreach stage,floorplan pdn scan_swap place scan_stitch detail_place spares cts route,$(eval $(call layout_stage,$(stage))))
 
 # ECO
 # The last repairs run as a script on the routed database and write the final one.
@@ -112,19 +116,29 @@ early-lane: $(LANE)/scan_stitch/scan_stitch.odb
 	signoff run signoff/vagu_lane.toml --early $(LANE)/scan_stitch/scan_stitch.def
 
 # FLOORPLAN CHECK
-CHECK_DEF ?= $(LANE)/detail_place/detail_place.def
+CHECK_DEF ?= $(LANE)/spares/spares.def
 
-check-floorplan: $(LANE)/detail_place/detail_place.odb
+check-floorplan: $(LANE)/spares/spares.odb
 	FLOORPLAN_DEF=$(CHECK_DEF) openroad -no_splash -exit scripts/check_floorplan.tcl
 
 # A damaged copy of the placed lane must be refused, for the reason the case names.
-check-floorplan-bad: $(LANE)/detail_place/detail_place.odb
+check-floorplan-bad: $(LANE)/spares/spares.odb
 	FLOORPLAN_DEF=$(CHECK_DEF) FLOORPLAN_PATCH=tests/cases/floorplan_bad_orientation.tcl \
 		openroad -no_splash -exit scripts/check_floorplan.tcl > $(LANE)/check_floorplan_bad.log 2>&1; \
 	status=$$?; grep "^MISS\|^FLOORPLAN" $(LANE)/check_floorplan_bad.log; \
 	if [ $$status -eq 0 ] || ! grep -q "turns its pins (west) to the core edge" $(LANE)/check_floorplan_bad.log; then \
 		echo "the floorplan check did not refuse the turned index buffer"; exit 1; \
 	fi
+
+# The timing setup check lets only spare flops' clock pins go unclocked: a function flop clocked from a spare
+# tie net must be refused.
+check-constrained-bad: $(LANE)/spares/spares.odb
+	@( $(call run_layout,tests/cases/constrained_unclocked_flop.tcl,$(LANE)/check_constrained_bad.log) ) > /dev/null; \
+	status=$$?; grep "FLOW FAIL\|CASE\|unclocked" $(LANE)/check_constrained_bad.log; \
+	if [ $$status -eq 0 ] || ! grep -q 'u_queue.pending\[6\]$$_DFF_P_/CLK' $(LANE)/check_constrained_bad.log \
+		|| ! grep -q "^FLOW FAIL: timing setup is not clean" $(LANE)/check_constrained_bad.log; then \
+		echo "the timing setup check did not refuse an unclocked function flop"; exit 1; \
+	fi; echo "refused as it should be"
 
 # PICTURES
 pictures-lane: runs/vagu_lane_place.png runs/vagu_lane_place_paths.txt runs/vagu_lane.png

@@ -254,9 +254,17 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     }
     lappend lengths $length
 }
+# Spare flops (spare_<cluster>_flop_<n>) are scan flops kept for a later change and stay off the chains,
+# with their clocks tied low; every other scan flop is on a chain.
 set scan_flops 0
+set spare_flops 0
 foreach inst [$block getInsts] {
-    if {[string match SDFH* [[$inst getMaster] getName]]} {
+    if {[string match SDFH* [[$inst getMaster] getName]] && [regexp {^spare_c\d+_flop_\d+$} [$inst getName]]} {
+        incr spare_flops
+        if {[dict exists $on_chain [$inst getName]]} {
+            miss "spare flop [$inst getName] is on chain [dict get $on_chain [$inst getName]]"
+        }
+    } elseif {[string match SDFH* [[$inst getMaster] getName]]} {
         incr scan_flops
         if {![dict exists $on_chain [$inst getName]]} {
             miss "scan flop [$inst getName] is on no chain"
@@ -265,7 +273,7 @@ foreach inst [$block getInsts] {
 }
 set shortest [tcl::mathfunc::min {*}$lengths]
 set longest [tcl::mathfunc::max {*}$lengths]
-puts "scan chains: $lengths ($scan_flops scan flops)"
+puts "scan chains: $lengths ($scan_flops scan flops, $spare_flops spare flops off the chains)"
 if {$shortest == 0 || $longest > (1 + $scan_balance) * $shortest} {
     miss "chains are not balanced within [expr {round(100 * $scan_balance)}]%: shortest $shortest, longest $longest"
 }

@@ -78,8 +78,37 @@ proc fail {message} {
 }
 
 # CHECKS
+# The spare flops' clocks are tied low, so their clock pins are the one kind of unclocked register pin
+# allowed; the warning is left out when every pin that it lists is one of them, and kept in full otherwise.
 proc check_constrained {} {
     with_output_to_variable report { check_setup -verbose }
+    set kept {}
+    set spares 0
+    set section {}
+    foreach line [concat [split $report "\n"] {{}}] {
+        if {[regexp {^Warning: There are \d+ unclocked register/latch pins\.$} $line]} {
+            set section [list $line]
+            continue
+        }
+        if {[llength $section]} {
+            if {[string trim $line] ne ""} {
+                lappend section $line
+                continue
+            }
+            set pins [lrange $section 1 end]
+            if {[llength $pins] && [llength [lsearch -all -inline -regexp $pins {^\s+spare_c\d+_flop_\d+/CLK$}]] == [llength $pins]} {
+                set spares [llength $pins]
+            } else {
+                lappend kept {*}$section
+            }
+            set section {}
+        }
+        lappend kept $line
+    }
+    if {$spares} {
+        puts "check_setup: $spares spare flop clock pins tied low, unclocked by design"
+    }
+    set report [join $kept "\n"]
     if {[string trim $report] ne ""} {
         puts $report
         fail "timing setup is not clean: unconstrained endpoints, missing clocks or loops"

@@ -1,6 +1,6 @@
 source flow/common/stage.tcl
 source flow/vagu/settings.tcl
-open_top detail_place {slow fast} layout
+open_top spares {slow fast} layout
 set_dont_use $dont_use
 
 # CLOCK WIRES

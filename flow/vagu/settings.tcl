@@ -263,3 +263,13 @@ proc clock_port {iterm} {
     }
     return ""
 }
+
+# SPARE CELLS
+# At least this share of the synthesized cells as spares, in clusters chosen so that no point of a row
+# that holds logic lies further than the distance from one (um). Sites are chosen for the smaller target,
+# as legalization still moves the cells. The whole core is one tile: around the lanes the distance, not
+# the density of logic, sets how many clusters there are (32 against 38 from tiles of 60 to 120 um).
+set spare_share 0.01
+set spare_distance 50.0
+set spare_target 46.0
+set spare_tile 480.0

@@ -73,15 +73,18 @@ $(TOP)/pdn/inputs.sha256: $(TOP)/floorplan/floorplan.odb flow/vagu/pdn.tcl $(TOP
 $(TOP)/scan_swap/inputs.sha256: $(TOP)/pdn/pdn.odb flow/vagu/scan_swap.tcl $(TOP_SETTINGS)
 $(TOP)/place/inputs.sha256: $(TOP)/scan_swap/scan_swap.odb flow/vagu/place.tcl $(TOP_SETTINGS)
 $(TOP)/scan_stitch/inputs.sha256: $(TOP)/place/place.odb flow/vagu/scan_stitch.tcl $(TOP_SETTINGS)
+$(TOP)/synth/vt_share.txt: $(TOP)/synth/synth.v ;
 $(TOP)/detail_place/inputs.sha256: $(TOP)/scan_stitch/scan_stitch.odb flow/vagu/detail_place.tcl $(TOP_SETTINGS)
-$(TOP)/cts/inputs.sha256: $(TOP)/detail_place/detail_place.odb flow/vagu/cts.tcl $(TOP_SETTINGS)
+$(TOP)/spares/inputs.sha256: $(TOP)/detail_place/detail_place.odb $(TOP)/synth/vt_share.txt flow/vagu/spares.tcl \
+	flow/common/spares.tcl $(TOP_SETTINGS)
+$(TOP)/cts/inputs.sha256: $(TOP)/spares/spares.odb flow/vagu/cts.tcl $(TOP_SETTINGS)
 $(TOP)/route/inputs.sha256: $(TOP)/cts/cts.odb flow/vagu/route.tcl $(TOP_SETTINGS)
 
 define top_stage
 $(TOP)/$(1)/$(1).odb: $(TOP)/$(1)/inputs.sha256
 	$(TOP_LAYOUT_ENV) $$(call run_layout,flow/vagu/$(1).tcl,$(TOP)/$(1)/$(1).log)
 endef
-$(foreach stage,floorplan pdn scan_swap place scan_stitch detail_place cts route,$(eval $(call top_stage,$(stage))))
+$(foreach stage,floorplan pdn scan_swap place scan_stitch detail_place spares cts route,$(eval $(call top_stage,$(stage))))
 
 $(TOP)/scan_stitch/scan_stitch.v: $(TOP)/scan_stitch/scan_stitch.odb
 

@@ -1,6 +1,6 @@
 source flow/common/stage.tcl
 source flow/vagu_lane/settings.tcl
-open_stage detail_place {slow fast} layout
+open_stage spares {slow fast} layout
 
 # CLOCK WIRES
 # The platform prices clock wires at 51 ohm/um, but the tree runs on M5 at 19.
@@ -126,7 +126,7 @@ report_corners $reports/before_repair.txt
 # Both corners are repaired together. Hold keeps 5 ps in hand, since the lane's hold reads a few ps worse
 # when the top times it flat.
 repair_design
-repair_timing -setup -setup_margin 10
+repair_timing -setup -setup_margin $setup_margin_cts
 repair_timing -hold -hold_margin 5
 
 # LEGALIZATION

@@ -21,7 +21,7 @@ report_corners $reports/global_route.txt
 # REPAIR ON GLOBAL ROUTES
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin 5
+repair_timing -setup -setup_margin $setup_margin_route
 repair_timing -hold -hold_margin 5
 detailed_placement
 global_route -end_incremental

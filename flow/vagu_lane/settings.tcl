@@ -41,3 +41,17 @@ set scan_chains 8
 set scan_balance 0.05
 set scan_exclude {*reset_sync*}
 set sync_first_stages {*sync*stage1*}
+
+# SPARE CELLS
+# At least this share of the synthesized cells as spares, in clusters chosen so that no point of a row
+# that holds logic lies further than the distance from one (um). Sites are chosen for the smaller target,
+# as legalization still moves the cells, from tiles of about the given side.
+set spare_share 0.01
+set spare_distance 25.0
+set spare_target 20.0
+set spare_tile 28.0
+
+# SETUP MARGINS
+# Setup repair at the clock tree stage and on the global routes works on every path under these slacks (ps).
+set setup_margin_cts 120
+set setup_margin_route 110
