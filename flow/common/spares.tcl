@@ -52,9 +52,9 @@ proc spare_function_points {} {
     return $points
 }
 
-# Rows that hold logic: each row segment on which the centre of a function cell stands. Gives
-# {x0 x1 y} in um, y at the row's middle.
-proc spare_logic_rows {cells} {
+# Rows that hold logic: each row segment on which the centre of a function cell stands, or with all set,
+# every row segment, since later repairs may put cells on any. Gives {x0 x1 y} in um, y at the row's middle.
+proc spare_logic_rows {cells {all 0}} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
     set segments [dict create]
@@ -71,6 +71,12 @@ proc spare_logic_rows {cells} {
             [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
     }
     set held [dict create]
+    if {$all} {
+        foreach segment [concat {*}[dict values $segments]] {
+            dict set held $segment 1
+        }
+        return [dict keys $held]
+    }
     foreach point $cells {
         lassign $point x y
         set key [expr {int(floor(($y - $base) / $height))}]
@@ -343,13 +349,13 @@ proc spare_synthesized_cells {} {
 # spare cells as a share of the synthesized cells; limit the largest distance in um from a point of a row
 # that holds logic to the nearest cluster, and target the smaller distance that the sites are chosen for,
 # since legalization still moves the cells a little.
-proc insert_spares {share limit target tile report_path} {
+proc insert_spares {share limit target tile report_path {all_rows 0}} {
     set synthesized [spare_synthesized_cells]
     set per_cluster [spare_cells_per_cluster]
     set least_clusters [expr {int(ceil($share * $synthesized / double($per_cluster)))}]
     set vt [spare_flavour]
     set cells [spare_function_points]
-    set rows [spare_logic_rows $cells]
+    set rows [spare_logic_rows $cells $all_rows]
     set points [spare_row_points $rows 2.0 4]
     set sites [spare_sites $cells $points $tile $target $least_clusters]
 
@@ -372,7 +378,7 @@ proc insert_spares {share limit target tile report_path} {
         incr index
     }
     lassign [spare_worst $points $sites] distance where
-    puts $report [format "largest distance from a logic row to a cluster site: %.2f um at %.2f %.2f (limit %.1f)" $distance {*}$where $limit]
+    puts $report [format "largest distance from [expr {$all_rows ? {any row} : {a logic row}}] to a cluster site: %.2f um at %.2f %.2f (limit %.1f)" $distance {*}$where $limit]
     close $report
 
     # The gates and ties are kept from every later repair and resizing; the flops stay free, as the tree

@@ -13,7 +13,8 @@ extract_wires $reports/before_eco.spef
 report_corners $reports/before_eco.txt
 
 # VIOLATIONS
-# A repair starts on any miss, and then keeps the hold margin of the clock tree stage.
+# A repair starts on any miss, or on a hold end that extraction puts under the hold margin of the clock tree
+# and route stages (one scan end came out of detailed routing at +1.3 ps), and then keeps that margin.
 set hold_margin 5
 set setup_worst [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold_worst [sta::time_sta_ui [sta::worst_slack_cmd min]]
@@ -22,7 +23,7 @@ set electrical_count [regexp -all -line {\(VIOLATED\)} $electrical]
 puts [format "before the ECO: setup %.1f ps, hold %.1f ps, %d slew, capacitance or fanout violations" \
     $setup_worst $hold_worst $electrical_count]
 
-if {$setup_worst >= 0 && $hold_worst >= 0 && $electrical_count == 0} {
+if {$setup_worst >= 0 && $hold_worst >= $hold_margin && $electrical_count == 0} {
     puts "nothing to mend: the routed database is the final one"
     save_stage final
     write_verilog $reports/final.v

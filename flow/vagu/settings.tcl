@@ -273,3 +273,6 @@ set spare_share 0.01
 set spare_distance 50.0
 set spare_target 46.0
 set spare_tile 480.0
+# Every row counts, not only those that hold logic at this stage: the route stage's repair puts repeaters in
+# channel rows that were empty, and with logic rows alone one of them ended 49.9 um from its nearest cluster.
+set spare_all_rows 1

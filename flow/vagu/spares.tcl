@@ -39,8 +39,8 @@ proc spare_allowed {x y} {
 # the free sites around their cluster's site, so that no function cell moves, and free again after.
 file mkdir build/$design/spares
 set locked [lock_placed]
-lassign [insert_spares $spare_share $spare_distance $spare_target $spare_tile build/$design/spares/spares.txt] \
-    clusters gates flops
+lassign [insert_spares $spare_share $spare_distance $spare_target $spare_tile build/$design/spares/spares.txt \
+    $spare_all_rows] clusters gates flops
 detailed_placement
 unlock_placed $locked
 check_placement -verbose
