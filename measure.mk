@@ -28,12 +28,12 @@ MEASURE_CASE ?=
 measure_case = $(if $(MEASURE_CASE),--limits $(MEASURE_CASE))
 
 # ALL MEASUREMENTS
-.PHONY: measure measure-clock measure-flat-timing measure-ir measure-floorplan measure-hold measure-clock-bad \
-	measure-flat-timing-bad measure-ir-bad measure-floorplan-bad measure-hold-bad
+.PHONY: measure measure-clock measure-flat-timing measure-ir measure-floorplan measure-hold measure-spares measure-clock-bad \
+	measure-flat-timing-bad measure-ir-bad measure-floorplan-bad measure-hold-bad measure-spares-bad
 
 measure:
 	@status=0; \
-	for target in measure-clock measure-flat-timing measure-ir measure-floorplan measure-hold; do \
+	for target in measure-clock measure-flat-timing measure-ir measure-floorplan measure-hold measure-spares; do \
 		$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$target || status=1; \
 	done; \
 	exit $$status
@@ -149,6 +149,15 @@ measure_hold_levels = --level vagu=$(MEASURE_TOP_NETLIST) --level vagu_lane=$(ME
 measure-hold:
 	@python3 scripts/measure_hold.py $(measure_hold_levels) $(measure_case) --report $(MEASURE)/hold.txt
 
+# SPARE CELLS
+# Each level's spare cells on its final DEF by kind and cluster, their ties, and the largest distance from a
+# row that holds logic to the nearest cluster.
+measure_spares_levels = --level vagu=$(MEASURE_TOP_DEF) --level vagu_lane=$(MEASURE_LANE_DEF) \
+	--synth vagu=build/vagu/synth/vt_share.txt --synth vagu_lane=build/vagu_lane/synth/vt_share.txt --lane-lef $(MEASURE_LANE_LEF)
+
+measure-spares:
+	@python3 scripts/measure_spares.py $(measure_spares_levels) $(measure_case) --report $(MEASURE)/spares.txt
+
 # CASES THAT MUST FAIL
 # Each verdict runs again on the measured figures with limits tightened by a case file, and must fail with
 # the miss that the case provokes.
@@ -183,3 +192,13 @@ measure-floorplan-bad:
 measure-hold-bad:
 	@$(call must_fail,hold,python3 scripts/measure_hold.py $(measure_hold_levels), \
 		tests/cases/measure_hold_tight.toml,vagu hold cells .* over 100; vagu SI hold cells .* over 10)
+
+# The spare measurement must refuse tighter limits, and a lane DEF in which one spare input has left its tie net.
+measure-spares-bad:
+	@$(call must_fail,spares,python3 scripts/measure_spares.py $(measure_spares_levels), \
+		tests/cases/measure_spares_tight.toml,vagu_lane has .* spare cells, under .*vagu_lane row point .* over 5)
+	@mkdir -p $(MEASURE)/bad && sed -f tests/cases/measure_spares_loose_input.sed "$(MEASURE_LANE_DEF)" > $(MEASURE)/bad/spares_loose.def
+	@$(call must_fail,spares_loose,python3 scripts/measure_spares.py --level vagu=$(MEASURE_TOP_DEF) \
+		--level vagu_lane=$(MEASURE)/bad/spares_loose.def --synth vagu=build/vagu/synth/vt_share.txt \
+		--synth vagu_lane=build/vagu_lane/synth/vt_share.txt --lane-lef $(MEASURE_LANE_LEF), \
+		scripts/measure_limits.toml,vagu_lane spare_c00_nand2_0/A is on None)
