@@ -230,6 +230,36 @@ budget counts from the reference register in another column, and several of the 
 buffers. Hold at FF is thinner too (+4.8 ps at sign-off against +8.6 ps, +3.3 ps flat against +6.7 ps), since no end is padded past the
 margin.
 
+Where the setup went
+--------------------
+
+Run F's and layout G's top databases were rebuilt to the clock tree stage from commits ``4841822`` and
+``056770b`` with the release 1.1 lane, and reproduced the recorded figures of that stage (hold WNS before
+repair -60.8 and -43.4 ps, TNS -35,130.6 and -33,396.2 ps). ``scripts/clock_arrivals.tcl`` gave, for the
+worst setup paths of layout G at SS and for the worst paths into the same endpoints in run F, the clock
+arrival at the launching and capturing cell, and ``scripts/compare_arrivals.py`` compared them
+(``runs/vagu_f_g_arrivals.txt``, 30 endpoints).
+
+- The tree is later in G: the mean ``clk`` register arrival rose from 471.9 to 498.6 ps and the port
+  budgets' reference register from 510.8 to 532.4 ps. Layout G's 394 lockup latches (67 in run F) are
+  clock sinks too, and the routed top has 1,807 clock buffers against 1,543.
+- Launch and capture moved together. Over the 30 worst endpoints the capture arrival rose by 22.5 ps and
+  the launch arrival by 21.6 ps (medians), so the skew that each path sees changed by about 1 ps. The
+  coalescer-to-crossbar paths launch 62 to 68 ps after their capture register in both layouts.
+- The loss is in the data paths, 64.7 ps longer at the median, and slack fell by 61.5 ps. The worst
+  port path shows how: ``tlb_rsp_valid`` into ``u_tlb_arbiter.response_ppn[10]`` carries hold cells in both
+  layouts, five ``BUFx2`` (146 ps) in run F and ``HB4xp67`` with two ``HB1xp67`` (169 ps) in layout G, and
+  the gates ahead of them are ``AND2x4``, ``INVx2`` and ``AO32x1`` in SLVT and LVT in run F but RVT in
+  layout G (50 ps slower). Its slack is +87.3 ps in run F and +8.0 ps in layout G.
+
+The tree stage repairs setup to 10 ps, then hold, then setup again down to 0 ps only. The hold cells that
+go onto port paths therefore leave them wherever they fall above 0, and the repair that made the gates
+ahead of them faster in run F did not happen in layout G. So the change of scan order did not move setup
+through the clock: it added clock sinks, which delayed the tree by about 25 ps at launch and capture
+alike, and it changed where the repairs went. These figures compare run F with layout G, which also holds
+the later steps (the kit's hold buffers, no padding beyond the margin); the stitching step alone was not
+rebuilt. Why the first setup repair left those gates in RVT in layout G was not traced further.
+
 Not done
 --------
 
