@@ -5,8 +5,8 @@
 # spare_<cluster>_<kind>_<n>, its tie nets spare_<cluster>_hi and spare_<cluster>_lo.
 #
 # The recipe gives each kind: its cell without the threshold suffix, how many a cluster holds, and which
-# inputs its tie-high cell holds (the others go to the tie-low cell, which keeps both tie nets under 20
-# loads). The kit has no two-input mux cell: AO22 with the select on one AND input and its complement from
+# inputs its tie-high cell holds (the others go to the tie-low cell: 13 and 21 loads, under the fanout limit
+# of 32). The kit has no two-input mux cell: AO22 with the select on one AND input and its complement from
 # one of the cluster's inverters on the other makes one.
 set spare_recipe {
     inv   INVx2   2 {}
