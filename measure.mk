@@ -28,7 +28,7 @@ MEASURE_CASE ?=
 measure_case = $(if $(MEASURE_CASE),--limits $(MEASURE_CASE))
 
 # ALL MEASUREMENTS
-.PHONY: measure measure-clock measure-flat-timing measure-ir measure-floorplan measure-hold measure-spares measure-clock-bad \
+.PHONY: measure spares-pictures measure-clock measure-flat-timing measure-ir measure-floorplan measure-hold measure-spares measure-clock-bad \
 	measure-flat-timing-bad measure-ir-bad measure-floorplan-bad measure-hold-bad measure-spares-bad
 
 measure:
@@ -157,6 +157,13 @@ measure_spares_levels = --level vagu=$(MEASURE_TOP_DEF) --level vagu_lane=$(MEAS
 
 measure-spares:
 	@python3 scripts/measure_spares.py $(measure_spares_levels) $(measure_case) --report $(MEASURE)/spares.txt
+
+# The figures of the specification's spare-cell section, written from each level's final DEF.
+spares-pictures:
+	python3 scripts/spares_picture.py --def $(MEASURE_LANE_DEF) --limit 25 --scale 6 --out doc/vagu_lane_spares.svg \
+		--title "vagu_lane: spare clusters (red), 25 um around each (dashed), rows that hold logic (blue), register files (grey)"
+	python3 scripts/spares_picture.py --def $(MEASURE_TOP_DEF) --lane-lef $(MEASURE_LANE_LEF) --limit 50 --scale 2 \
+		--out doc/vagu_spares.svg --title "vagu: spare clusters (red), 50 um around each (dashed), lanes (grey)"
 
 # CASES THAT MUST FAIL
 # Each verdict runs again on the measured figures with limits tightened by a case file, and must fail with

@@ -357,6 +357,15 @@ folders stand the chain description (``chains/``, for each chain its scan ports,
 lockup latches, and the values of ``scan_en`` and ``test_mode``) and the BIST description (``bist/``, TAP
 instructions and data registers, macro numbering, the procedure above and the expected status).
 
+**Spare cells.** From release 1.2 both levels' hand-off netlists, DEF-derived views and GDS carry spare
+cells: clusters of gates and scan flops named ``spare_c<cluster>_<kind>_<n>``, each held by its own
+``TIEHIx1`` and ``TIELOx1`` (``spare_c<cluster>_tiehi_0``, ``spare_c<cluster>_tielo_0``) on the nets
+``spare_c<cluster>_hi`` and ``spare_c<cluster>_lo`` (lane: 9 clusters, 153 cells; top: 36 clusters, 612
+cells; see the specification's Spare cells section). They are kept for a later change of function in metal
+only and are not to be removed, resized or moved by any later step: they drive nothing, so a tool that
+sweeps unloaded cells would take them out. Their flops' clocks are tied low and they are on no scan chain;
+timing tools list their clock pins as unclocked, which is expected. Their leakage is in the power figures.
+
 The register files are empty cells in both GDS files, because the kit's abstract macros have no layout.
 ASAP7 has a single set of extraction rules, so each level's three SPEF files are one extraction written
 under three names, and the manifest shows them with equal SHA-256.

@@ -450,6 +450,75 @@ Flops left out of the chains:
 The first stage of the ``tck`` to ``clk`` synchronizer is scanned but captures from a non-scan flop, so its
 capture value is masked, and no chain ends on it.
 
+Spare cells
+-----------
+
+Both levels carry clusters of unused cells, so that a later change of control or status logic can be made
+in metal and vias alone. Every cluster holds the same cells, at the threshold of most of its level's cells
+(RVT at both levels), in drives that carry a few microns of wire at 1.1 GHz:
+
+.. csv-table::
+   :header: kind, cell, in a cluster, inputs held by
+   :widths: 14, 18, 10, 30
+
+   "``inv``", "``INVx2``", 2, "tie-low"
+   "``buf``", "``BUFx2``", 2, "tie-low"
+   "``nand2``", "``NAND2x2``", 2, "tie-high"
+   "``nor2``", "``NOR2x2``", 2, "tie-low"
+   "``aoi21``", "``AOI21x1``", 1, "tie-low"
+   "``oai21``", "``OAI21x1``", 1, "tie-high"
+   "``xor2``", "``XOR2x1``", 1, "tie-high"
+   "``xnor2``", "``XNOR2x1``", 1, "tie-low"
+   "``mux2``", "``AO22x2``", 1, "tie-high"
+   "``flop``", "``SDFHx2`` (the scan flop)", 2, "tie-low: ``CLK``, ``D``, ``SI``, ``SE``"
+   "``tiehi``, ``tielo``", "``TIEHIx1``, ``TIELOx1``", "1 each", "drive the cluster's inputs"
+
+The kit has no two-input mux cell: ``AO22x2`` with the select on one AND input and its complement, from one
+of the cluster's inverters, on the other makes one. Every instance is named
+``spare_c<cluster>_<kind>_<n>``, and the tie nets ``spare_c<cluster>_hi`` and ``spare_c<cluster>_lo``.
+
+- **Ties.** Every input of a spare goes to its own cluster's tie-high or tie-low cell, never straight to a
+  rail, so that cutting it from the tie net in metal frees it. The tie-high net has 13 loads and the tie-low net 21, under the fanout limit of 32. Outputs
+  are left open. The flops' clocks are tied low, so they hold no clock and stay off the clock tree.
+- **Scan.** Spare flops are on no chain: their ``SI`` and ``SE`` are tied low and ``QN`` is open. The
+  floorplan check (``make check-floorplan``) counts them apart and fails if one is on a chain.
+- **Count.** At least 1% of the level's synthesized cells are spares, ties aside. On layout H (the
+  layouts of release 1.2's record run H): the lane has 9 clusters, 135 spares and 18 tie cells against
+  113 (1% of 11,274); the top has 36 clusters, 540 spares and 72 tie cells against 357 (1% of 35,646)
+  (``make measure-spares``).
+- **Places.** Clusters stand among the logic that they would serve. In the lane the core is cut into
+  tiles of about 28 um, and each tile with logic gets a cluster at the function cell nearest its cells'
+  mean; there are no rows under the register files' keep-outs. At the top the sites are chosen so that
+  every row, not only those that hold logic after placement, lies within 46 um of one, and none stands in
+  the plain channels between two lanes of a row: they lie in the spine and the strips, beside the
+  sequencer, coalescer, crossbar, slices, TLB arbiter, AXI4-Lite registers, TAP and BIST control. The
+  largest distance from a point of a row that holds logic to the nearest cluster is 19.4 um in the lane
+  (limit 25 um) and 47.1 um at the top (limit 50 um), on layout H's final DEFs.
+- **Stage.** A layout stage (``spares``) after legalization inserts them, with every placed cell locked,
+  so that only the spares move, into free sites next to their sites. The gates, ties and tie nets are
+  ``dont_touch``; the flops are left free, as the tree builder stops on a flop that it may not touch, and
+  no repair has a reason to change them. Fill and taps come later or were placed before, and leave the
+  spares' sites alone.
+
+.. figure:: vagu_lane_spares.svg
+
+   The lane's 9 clusters (red) with 25 um around each (dashed), the rows that hold logic (blue) and the
+   register files (grey), from layout H's final DEF (``make spares-pictures``).
+
+.. figure:: vagu_spares.svg
+
+   The top's 36 clusters with 50 um around each, and the eight lanes (grey), from layout H's final DEF.
+
+A change that uses a spare gate cuts the inputs that it needs from the tie nets (``odb::dbITerm``
+disconnect, then connect to the new nets), takes its output to its loads, and routes only the touched
+nets. A spare flop joins a clock group by taking its ``CLK`` from a leaf net of that group's tree (the leaf
+buffer of a register of the same clock gate or column tap nearby), and its ``D`` from the new logic. Left
+off the chains, it keeps ``SI`` and ``SE`` tied. To join a chain, its ``SE`` goes to the nearest branch of
+``scan_en``, its ``SI`` to the ``QN`` of a flop of the same clock group on a chain, and its ``QN`` to the
+``SI`` that flop drove; a change of clock group on the way needs a lockup latch, as elsewhere. The chain
+description is then written again (``make chain-description``) and the shift simulation run
+(``make scan-shift-top`` or ``scan-shift-lane``).
+
 Floorplan
 ---------
 
