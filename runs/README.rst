@@ -230,6 +230,16 @@ without its macros or lanes.
      - 0 (router), DRC pass (231 windows)
      - 11,291
      - ``vagu_hold.rst``, ``vagu_release11_signoff.txt`` (flat +28.6 and +3.3 ps; IR 2.48% at 1.25x)
+   * - layout H, spare cells, lane setup margins 120 and 110 ps, run H (``--record``)
+     - lane
+     - GDS, whole sign-off run with ``--record``, SIGNOFF PASS
+     - +137.3
+     - 0
+     - +8.3
+     - none
+     - 0 (router), DRC pass (run H and seeds 1, 2, 4, 8, 9, 10, 11, 34: 67 of 72 windows)
+     - 2,645
+     - ``vagu_spares.rst`` (9 clusters, 135 spares; flow's routed setup +131.8, hold +8.3)
 
 The benches, coverage and mutants of both levels are recorded in ``function.rst``.
 

@@ -28,6 +28,15 @@ with its manifest (37 files, [runs/vagu_release11_manifest.tsv](runs/vagu_releas
 model, hand-off SDC and crossbar proof steps passed. The command's output is in
 [runs/vagu_release11_signoff.txt](runs/vagu_release11_signoff.txt).
 
+**Release 1.2, in progress: spare cells.** Layout H adds clusters of spare gates and scan flops to both
+levels for a later change of function in metal only (the specification's Spare cells section and
+[runs/vagu_spares.rst](runs/vagu_spares.rst)). Its whole sign-off runs with `--record` (run H) write
+`runs/signoff.csv`: the lane's passed (SIGNOFF PASS, record written); the top's status is given in the run
+record. The release run of 1.2 (`make signoff` from a clean clone with `--release`) and its hand-off have
+not been made, so release 1.1 stays the current release. Until the command's gate simulation of the top's
+synthesized netlist is mended, a release run of layout H ends SIGNOFF OPEN on the pending row in
+`signoff/pending` (see Open points).
+
 Release 1.0 stays rebuildable: `make signoff` from a clean clone of commit `e466f95` (release run F, record
 [runs/vagu_release.rst](runs/vagu_release.rst), output
 [runs/vagu_release_signoff.txt](runs/vagu_release_signoff.txt)).
@@ -94,10 +103,24 @@ timing (`make check-model-top`, `make check-handoff-sdc`).
 
 ## Open points
 
-Nothing is open for sign-off. These limits of the design and of its checks remain:
+Release 1.1 has nothing open for sign-off. Layout H (release 1.2 in progress) has one pending row:
+
+- `vagu:gatesim:synth/*` (tool:). Every run of sign-off's gate simulation of the top's synthesized netlist
+  hangs under its Verilator build, while every run of the final netlist passes. At the `aclk` edge where
+  the bench drops `s_axi_rready`, `u_axi_regs.read_response_valid` takes the new value. The same flattened
+  netlist passes that run in the project's simulator. `make sim-synth-top` stands in: all 12 bench runs on
+  the synthesized netlist in the simulator, four-state from X with one seed, pass; it does not repeat the
+  command's three random starts and all-ones start. `make sim-synth-top-bad` shows it refusing a damaged
+  netlist. Release 1.1's synthesized netlist passes the command's gate simulation.
+
+These limits of the design and of its checks remain:
 
 - The register files have only a typical timing model, so every path through them, and the IR figures near
   them, are estimates.
+- Layout H's DRC beyond the command's own draw: the lane's record run and seeds 1, 2, 4, 8, 9, 10, 11 and 34
+  checked 66 or more of its 72 windows with no judged violation (windows and findings in
+  [runs/vagu_spares.rst](runs/vagu_spares.rst)); the rest lie over the register files, which the command
+  rarely draws, and stay unchecked. The top's seeds on layout H are given there too.
 - DRC is sampled: each sign-off run draws 231 of the top's 1,152 windows. On release 1.0's layout, run F and
   two further draws checked 434 windows with no violation. On release 1.1's layout, run G and release run 1.1
   found none in their draws; seeds 1 and 2 were not run on it, and the other windows were not checked.
@@ -145,11 +168,14 @@ scan checks. Other targets:
 | `make prove-crossbar-marker` | the k-induction proof that the surviving crossbar mutant equals the RTL (SymbiYosys with Yices) |
 | `make model` | the Murphi model check of the bank queue (Debian package rumur) |
 | `make check-floorplan` | the placed lane against the floorplan and scan targets |
-| `make measure` | clock insertion and skew, flat timing of every mode, IR drop at the heavier load, SLVT share, utilization and channels, over both levels |
+| `make measure` | clock insertion and skew, flat timing of every mode, IR drop at the heavier load, SLVT share, utilization and channels, hold cells, and the spare cells by kind and cluster with their distance from the logic, over both levels |
+| `make spares-pictures` | the specification's figures of each level's spare clusters, from the final DEFs |
+| `make sim-synth-top` | every top bench run on the top's synthesized netlist in the simulator (stands in for the pending gate simulation) |
+| `make check-constrained-bad` | the stages' timing setup check refusing a function flop clocked from a spare tie net |
 | `make bist-netlist` | the BIST test program replayed through the TAP on both levels' final netlists, in Verilator |
 | `make flat-top` | the top and its eight lanes timed flat at the slow and fast corners |
 
 `build/` holds every result and is never committed. Short excerpts of sign-off reports, layout
 pictures and the run records are in [runs/](runs/), with the table of runs in
-[runs/README.rst](runs/README.rst). Open sign-off items would stand in `signoff/pending`, which release 1.0
-does not need.
+[runs/README.rst](runs/README.rst). Open sign-off items stand in `signoff/pending`. Release 1.1 needed none; layout H has one, the top's gate
+simulation of its synthesized netlist (a 'tool:' row, see Open points).
