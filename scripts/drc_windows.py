@@ -5,7 +5,8 @@ run leaves in its drc/ folder, and which windows none of them checked.
 The command cuts the die into a grid of windows about 10 um on a side (ceil(width / 10) columns by
 ceil(height / 10) rows) and writes each window it checks as windowN.gds, clipped to the window and a small
 halo on most layers. A window is placed by the centre of the union of those layers' bounding boxes that
-are smaller than 1.5 windows each way. Run with the klayout Python module:
+are smaller than 1.5 windows each way. Long wires and straps are kept whole, so a window can be placed on
+its neighbour; two files placed on one window are reported, and that window is counted once. Run with the klayout Python module:
 
     $PYTHON_EXE scripts/drc_windows.py --width 84.942 --height 76.95 build/signoff/vagu_lane/drc ...
 """
@@ -52,7 +53,9 @@ def main():
             raise SystemExit("%s holds no window GDS" % folder)
         windows = {window_of(path, pitch_x, pitch_y) for path in paths}
         if len(windows) != len(paths):
-            raise SystemExit("%s: %d window files gave only %d distinct windows" % (folder, len(paths), len(windows)))
+            # Two files placed on one window: one of them lies elsewhere, and only one window is counted.
+            print("%s: %d window files gave only %d distinct windows; the others are not counted" % (
+                folder, len(paths), len(windows)))
         new = windows - checked
         checked |= windows
         print("%s: %d windows, %d not in the folders before it" % (folder, len(windows), len(new)))
