@@ -140,6 +140,16 @@ The outline, the lane's floorplan utilization and the channels are unchanged. Th
 synthesized again against the lane's new timing view (35,646 cells against 35,751), and its placement
 and chains followed: 405 lockup latches against 394, by the same rule.
 
+Sign-off entries
+----------------
+
+No sign-off check needed an entry for the spares, and no entry was added or changed. In run H the lane's
+``structure``, ``equiv``, ``rtl``, ``crossings``, ``constrained``, ``clocks`` and ``placement`` passed with
+its 153 spare and tie cells, and the top's ``structure``, ``equiv``, ``rtl``, ``crossings`` and
+``placement`` with its 612 (its other checks as given in the run's output). The existing ``[[allow]]``
+entries name lockup latches, constant outputs and unread inputs by their names, none of which matches a
+spare.
+
 Gate simulation of the synthesized top
 --------------------------------------
 
@@ -225,8 +235,11 @@ over the index buffer on the west edge: the register files have no layout (black
 hold only their pins' metal, the straps over them and row ends, and the command drew them rarely (column
 8's windows in 4 of 40 seeds read). They stay unchecked; the issue's aim of all 72 windows is not met.
 
-At the top, seed 1 (its own ``--out``, ``-j 4``) checked 231 windows of layout H's GDS with no judged
-violation. Seed 2 was still running when this was written. Run H's own draw is in the run's report.
+At the top (1,152 windows of 9.836 x 9.844 um), run H's own draw and seed 1 (its own ``--out``, ``-j 4``)
+each checked 231 windows of layout H's GDS with no judged violation (seed 1: 222,128 markers in 16 rules
+that stock blocks break too, not judged). ``scripts/drc_windows.py`` placed them on 356 distinct windows
+(seed 1 added 126); two of run H's files fell on one window, which is counted once. Seed 2 was started
+beside the end of run H and had not finished when this was written; the other 796 windows are unchecked.
 
 Not done
 --------
