@@ -240,8 +240,18 @@ without its macros or lanes.
      - 0 (router), DRC pass (run H and seeds 1, 2, 4, 8, 9, 10, 11, 34: 67 of 72 windows)
      - 2,645
      - ``vagu_spares.rst`` (9 clusters, 135 spares; flow's routed setup +131.8, hold +8.3)
+   * - layout H, spare cells, top ECO mends hold under its margin, run H (``--record``)
+     - top
+     - GDS, whole sign-off run with ``--record``, SIGNOFF FAIL on ``gatesim`` of the synthesized netlist alone (pending, tool:)
+     - +32.9
+     - 0
+     - +4.9
+     - none
+     - 0 (router), DRC pass (run H and seeds 1 and 2: 436 of 1,152 windows)
+     - 11,340
+     - ``vagu_spares.rst``, ``vagu_spares_signoff.txt`` (36 clusters, 540 spares; flat +30.8 and +4.9 ps; IR 2.29% at 1.25x)
 
 The benches, coverage and mutants of both levels are recorded in ``function.rst``.
 
-``signoff.csv`` holds the main figures that run G recorded for the command's ``record`` check (run E's
-until release 1.0). Release run 1.1 compared its figures with them and stayed within 2%.
+``signoff.csv`` holds the main figures that run H recorded for the command's ``record`` check (run G's
+for release 1.1, run E's until release 1.0). Release run 1.1 compared its figures with run G's and stayed within 2%.

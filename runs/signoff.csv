@@ -3,19 +3,19 @@ vagu,bench_cycles,5315
 vagu,bench_issue_to_queue_cycles,12
 vagu,bench_mbist_cycles,1549
 vagu,bench_stream_elements_per_cycle,8
-vagu,cell_area_um2,11291.5
+vagu,cell_area_um2,11339.8
 vagu,core_area_um2,111539
 vagu,die_area_um2,111539
 vagu,excepted_endpoints,2512
 vagu,exceptions,18
-vagu,hold_slack_ns,0.004764
+vagu,hold_slack_ns,0.00494
 vagu,max_delays_ns,22.727
 vagu,period_ns,0.909
-vagu,power_mw,245.705
-vagu,setup_slack_ns,0.014943
-vagu,synth_cells,35751
-vagu,timed_endpoints,137998
-vagu,wire_length_um,912413
+vagu,power_mw,246.01
+vagu,setup_slack_ns,0.032936
+vagu,synth_cells,35646
+vagu,timed_endpoints,138042
+vagu,wire_length_um,927390
 vagu_lane,bench_cycles,2935
 vagu_lane,bench_stream_end_ns,2782.9
 vagu_lane,bench_stream_start_ns,114.989

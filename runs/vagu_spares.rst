@@ -97,13 +97,13 @@ scripts on run H's sign-off files (flat timing, clock, IR, hold cells, floorplan
      - top 36, 47.1 um (50); lane 9, 19.4 um (25)
    * - cell area, top; lane
      - 11,291 um2; 2,607 um2
-     - not finished; 2,645 um2
+     - 11,340 um2; 2,645 um2
    * - power, total; lane
      - 245.70 mW; 27.86 mW
-     - not finished; 27.87 mW
+     - 246.01 mW; 27.87 mW
    * - setup SS, hold FF at sign-off, top
      - +14.9 ps, +4.8 ps
-     - not finished
+     - +32.9 ps, +4.9 ps
    * - setup SS, hold FF at sign-off, lane
      - +121.3 ps, +8.8 ps
      - +137.3 ps, +8.3 ps
@@ -112,10 +112,10 @@ scripts on run H's sign-off files (flat timing, clock, IR, hold cells, floorplan
      - +30.8 ps, +4.9 ps (func; all four modes at SS and FF, from run H's sign-off netlists and parasitics)
    * - clock insertion, skew over all ``clk`` flops
      - 533.0 ps, 34.0 ps
-     - not finished
+     - 508.1 ps, 54.2 ps
    * - IR at 1.25 times the heavier load, both levels
      - 2.48%
-     - not finished
+     - 2.29% (top 1.31% at 1.0x, lane 0.52%)
    * - SLVT share, top; lane
      - 16.1%; 4.5%
      - 14.5%; 3.6%
@@ -135,6 +135,13 @@ scripts on run H's sign-off files (flat timing, clock, IR, hold cells, floorplan
      - 472.12 x 236.25 um, 11.970 um
      - unchanged
 
+Run H's top run ended SIGNOFF FAIL on ``gatesim`` alone (28 checks passed; see below), after 4 h 48 min
+beside the DRC seeds, the flat timing sessions and the BIST replay; its ``--record`` wrote the top's 17
+figures into ``runs/signoff.csv`` (excerpt in ``vagu_spares_signoff.txt``). Every timing target holds:
+sign-off and flat setup and hold of both levels are above release 1.1's, or within 0.5 ps of it (lane hold
++8.3 against +8.8 ps). Skew over all ``clk`` flops rose from 34.0 to 54.2 ps (limit 100 ps) while the
+insertion fell from 533.0 to 508.1 ps.
+
 The outline, the lane's floorplan utilization and the channels are unchanged. The lane's sign-off setup is
 16 ps better than release 1.1's, from the new repair margins; its hold is 0.5 ps lower. The top was
 synthesized again against the lane's new timing view (35,646 cells against 35,751), and its placement
@@ -145,8 +152,8 @@ Sign-off entries
 
 No sign-off check needed an entry for the spares, and no entry was added or changed. In run H the lane's
 ``structure``, ``equiv``, ``rtl``, ``crossings``, ``constrained``, ``clocks`` and ``placement`` passed with
-its 153 spare and tie cells, and the top's ``structure``, ``equiv``, ``rtl``, ``crossings`` and
-``placement`` with its 612 (its other checks as given in the run's output). The existing ``[[allow]]``
+its 153 spare and tie cells, and the top's ``structure``, ``equiv``, ``rtl``, ``crossings``, ``constrained``, ``clocks`` and
+``placement`` with its 612. The existing ``[[allow]]``
 entries name lockup latches, constant outputs and unread inputs by their names, none of which matches a
 spare.
 
@@ -235,11 +242,11 @@ over the index buffer on the west edge: the register files have no layout (black
 hold only their pins' metal, the straps over them and row ends, and the command drew them rarely (column
 8's windows in 4 of 40 seeds read). They stay unchecked; the issue's aim of all 72 windows is not met.
 
-At the top (1,152 windows of 9.836 x 9.844 um), run H's own draw and seed 1 (its own ``--out``, ``-j 4``)
-each checked 231 windows of layout H's GDS with no judged violation (seed 1: 222,128 markers in 16 rules
-that stock blocks break too, not judged). ``scripts/drc_windows.py`` placed them on 356 distinct windows
-(seed 1 added 126); two of run H's files fell on one window, which is counted once. Seed 2 was started
-beside the end of run H and had not finished when this was written; the other 796 windows are unchecked.
+At the top (1,152 windows of 9.836 x 9.844 um), run H's own draw and seeds 1 and 2 (each with its own
+``--out``, ``-j 4`` and ``-j 5``) each checked 231 windows of layout H's GDS with no judged violation
+(222,128 and 225,737 markers in 16 rules that stock blocks break too, not judged). ``scripts/drc_windows.py``
+placed them on 436 distinct windows (seed 1 added 126, seed 2 80); two of run H's files fell on one window,
+which is counted once. The other 716 windows are unchecked.
 
 Not done
 --------

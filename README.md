@@ -31,11 +31,33 @@ model, hand-off SDC and crossbar proof steps passed. The command's output is in
 **Release 1.2, in progress: spare cells.** Layout H adds clusters of spare gates and scan flops to both
 levels for a later change of function in metal only (the specification's Spare cells section and
 [runs/vagu_spares.rst](runs/vagu_spares.rst)). Its whole sign-off runs with `--record` (run H) write
-`runs/signoff.csv`: the lane's passed (SIGNOFF PASS, record written); the top's status is given in the run
-record. The release run of 1.2 (`make signoff` from a clean clone with `--release`) and its hand-off have
+`runs/signoff.csv`: the lane's passed (SIGNOFF PASS); the top's ended SIGNOFF FAIL on the gate simulation
+of its synthesized netlist alone, with its 28 other checks passing
+([runs/vagu_spares_signoff.txt](runs/vagu_spares_signoff.txt)). The release run of 1.2 (`make signoff` from a clean clone with `--release`) and its hand-off have
 not been made, so release 1.1 stays the current release. Until the command's gate simulation of the top's
 synthesized netlist is mended, a release run of layout H ends SIGNOFF OPEN on the pending row in
 `signoff/pending` (see Open points).
+
+| figure | release 1.1 (release run 1.1) | layout H (run H) |
+|---|---|---|
+| placed cells, top: function + spares | 77,535 + 0 | 75,937 + 612 (36 clusters, 72 ties among them) |
+| placed cells, lane: function + spares | 13,622 + 0 | 13,728 + 153 (9 clusters, 18 ties) |
+| placed cells, top and eight lanes | 186,511 | 187,597 |
+| largest distance from a logic row to a spare cluster | none | top 47.1 um (limit 50), lane 19.4 um (limit 25) |
+| cell area, top; lane | 11,291 um2; 2,607 um2 | 11,340 um2; 2,645 um2 |
+| power, total; lane | 245.70 mW; 27.86 mW | 246.01 mW; 27.87 mW |
+| setup SS, hold FF at sign-off, top; lane | +14.9, +4.8 ps; +121.3, +8.8 ps | +32.9, +4.9 ps; +137.3, +8.3 ps |
+| flat setup SS, hold FF, every mode | +28.6 ps, +3.3 ps | +30.8 ps, +4.9 ps |
+| clock insertion, skew | 533.0 ps, 34.0 ps | 508.1 ps, 54.2 ps |
+| IR at 1.25x, both levels | 2.48% | 2.29% |
+| SLVT share, top; lane | 16.1%; 4.5% | 14.5%; 3.6% |
+| lane utilization, floorplan; placed and filled | 54.0%; 58.6% | 54.0%; 59.2% |
+| hold cells, top; lane | 1,415; 1,120 | 1,125; 1,134 |
+| chains; lockup latches | 64 of 789 to 791; 394 | 64 of 789 to 791; 405 |
+
+Layout H's figures are from run H and from `make measure`, `make measure-spares`, `make scan-shift-top`
+and `make bist-netlist` (24 of 24 macros, 1,572 cycles) on its sign-off files and final netlists
+([runs/vagu_spares.rst](runs/vagu_spares.rst)).
 
 Release 1.0 stays rebuildable: `make signoff` from a clean clone of commit `e466f95` (release run F, record
 [runs/vagu_release.rst](runs/vagu_release.rst), output
@@ -120,7 +142,8 @@ These limits of the design and of its checks remain:
 - Layout H's DRC beyond the command's own draw: the lane's record run and seeds 1, 2, 4, 8, 9, 10, 11 and 34
   checked 66 or more of its 72 windows with no judged violation (windows and findings in
   [runs/vagu_spares.rst](runs/vagu_spares.rst)); the rest lie over the register files, which the command
-  rarely draws, and stay unchecked. The top's seeds on layout H are given there too.
+  rarely draws, and stay unchecked. At the top, run H's draw and seeds 1 and 2 checked 436 of its 1,152 windows with no judged
+violation; the other 716 were not checked.
 - DRC is sampled: each sign-off run draws 231 of the top's 1,152 windows. On release 1.0's layout, run F and
   two further draws checked 434 windows with no violation. On release 1.1's layout, run G and release run 1.1
   found none in their draws; seeds 1 and 2 were not run on it, and the other windows were not checked.
