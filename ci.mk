@@ -9,8 +9,8 @@ CI_OUT := build/ci
 ci: ci-function ci-layout
 
 ci-function: check-bumps check-bumps-bad
-	signoff run signoff/vagu_lane.toml --only lock,design,bench,mutants --out $(CI_OUT)/vagu_lane_function
-	signoff run signoff/vagu.toml --only lock,design,bench,mutants --out $(CI_OUT)/vagu_function
+	signoff run signoff/vagu_lane.toml --only lock,design,bench,mutants,coverage --out $(CI_OUT)/vagu_lane_function
+	signoff run signoff/vagu.toml --only lock,design,bench,mutants,coverage --out $(CI_OUT)/vagu_function
 
 ci-layout:
 	$(MAKE) ci-flow

@@ -177,7 +177,7 @@ The test command, which CI runs:
 
     $ make ci
 
-It checks both levels' function (benches, mutants) and constraints, takes the lane through synthesis,
+It checks both levels' function (benches, mutants, line and branch coverage) and constraints, takes the lane through synthesis,
 placement and scan stitching, proves that netlist equal to the RTL, and runs the floorplan, reset and
 scan checks. Other targets:
 
