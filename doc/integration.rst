@@ -28,7 +28,9 @@ Resets and power-up
 - ``trst_n`` must be low at power-up and until ``tck`` has been stable, so that the TAP starts in
   Test-Logic-Reset and cannot start memory BIST by itself.
 - ``rst_n`` and ``axi_rst_n`` may be asserted at any time and in any order, each alone. Both are
-  synchronized inside. ``test_mode`` is 0 in functional use and 1 for scan.
+  synchronized inside. ``rst_n`` is held low for at least one ``clk`` cycle. A shorter pulse still resets
+  the block, but the statistics counters may then count traffic that the reset lost. ``test_mode`` is 0 in
+  functional use and 1 for scan.
 - After ``rst_n`` falls, the ready outputs take their last transfer at the 3rd rising ``clk`` edge and
   the valid outputs their last offer at the 4th. After it rises, the ports open at the 10th edge. The
   block accepts no transfer while the logic behind a port is in reset. The interface specification
@@ -104,8 +106,8 @@ The vector register file:
 Software:
 
 - Change CTRL and flush with the unit idle when a clean cut is needed. Start memory BIST only with the unit
-  idle, or the start is refused. A start holds ``op_ready`` and ``vrf_ready`` low for 6 cycles even when it
-  is refused.
+  idle, or the start is refused. A start holds ``op_ready``, ``vrf_ready`` and ``tlb_rsp_ready`` low for 6
+  cycles even when it is refused.
 
 Test
 ----

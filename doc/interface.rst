@@ -98,7 +98,9 @@ Operation flow
 
 ``op_ready`` is high when every lane has an operation credit, the sequencer has room for one operation
 besides the one it is issuing, the completion FIFO (32 entries) has room, the unit is neither in reset nor
-owned by memory BIST, and no fault stop is in force. Operations follow each other without draining. For an
+owned by memory BIST, and no fault stop is in force. At most 33 operations are accepted and not completed,
+32 in the completion FIFO and one offered on ``op_done``. Operations follow each other without draining.
+For an
 idle unit, an operation accepted in cycle 0 has its group ``g`` (elements ``8g`` to ``8g+7``) issued in
 cycle ``1 + g``. Lane ``l`` handles the elements with ``e mod 8 = l``.
 
@@ -180,7 +182,9 @@ TLB refill port
 Each lane's micro-TLB holds 24 translations and installs round robin. After a flush or a reset a lane
 that touches at most 24 pages, none of them faulting, therefore misses once on each. A lane that misses in
 its micro-TLB sends one request, tagged ``{generation, lane}``, and each lane has at most one request
-outstanding. Responses may come in any order and are matched by tag. A response with
+outstanding. Lanes translate every aligned element, also those dropped after a fault and those of a
+cancelled operation, so these can send refill requests and count as misses. Responses may come in any
+order and are matched by tag. A response with
 ``tlb_rsp_fault`` set is not installed, and the element completes as a translation fault.
 
 A response with ``tlb_rsp_large`` set gives a 2 MB page. The VAGU ignores ``VPN[8:0]`` and ``PPN[8:0]``
@@ -189,12 +193,14 @@ for it, and the entry covers every address with the same ``VA[47:21]``, translat
 
 A barrier stands after every ``rst_n`` release, every end of memory BIST and every flush. While it stands
 the VAGU sends one request with ``tlb_req_sync`` set and no lane request, and takes and drops every response
-but one with ``tlb_rsp_sync`` set. A flush during a barrier sends a further sync, and the barrier ends at
-the acknowledge of the latest sync sent. An acknowledge with no sync outstanding is taken and dropped, and a
+but one with ``tlb_rsp_sync`` set. A flush during a barrier whose sync is out sends no further sync. The
+barrier ends at the acknowledge of the latest sync sent. An acknowledge with no sync outstanding is taken
+and dropped, and a
 response with ``tlb_rsp_sync`` set never matches a lane request. A flush also toggles the lanes' generation
 bits and sends the pending misses again after the barrier. A response whose tag does not match a pending
 request of its lane and generation is taken and dropped. ``tlb_rsp_ready`` is high from the first cycle
-after the ``clk`` domain leaves reset, so stale responses drain at once.
+after the ``clk`` domain leaves reset, so stale responses drain at once. Outside reset it falls only for the
+hold of a memory BIST start (section Test access port).
 
 The second-level TLB must:
 
@@ -219,14 +225,15 @@ either order. One transaction is handled at a time on each of the read and write
    ``0x00C``, STATUS, RO, , "[0] idle (no operation accepted and not completed), [1] BIST ownership, [2] fault stop"
    ``0x010``, OPS, RO, 0, "operations completed, wraps"
    ``0x014``, FAULTS, RO, 0, completions with fault set
-   ``0x018``, TLB_MISSES, RO, 0, micro-TLB misses over all lanes
+   ``0x018``, TLB_MISSES, RO, 0, "micro-TLB misses over all lanes, one count for each miss, also when a flush sends its request again"
    ``0x01C``, MERGES, RO, 0, queue merges over all lanes
 
 - A write to a read-only register, and any access to another offset, answers SLVERR and changes nothing. Such
   a read returns 0.
 - ``wstrb`` applies per byte to CTRL.
 - ID and CTRL reset with ``axi_rst_n``. The four counters belong to the ``clk`` domain and reset with
-  ``rst_n``.
+  ``rst_n``. A BIST run leaves them unchanged.
+- A CTRL write or a flush acts on every operation accepted after its write response.
 - Software changes CTRL while STATUS.idle is 1. A change during traffic still delivers every element exactly
   once, but the bank of elements in flight may follow either setting, so the order of one line's requests
   across the change is free.
@@ -246,16 +253,18 @@ An IEEE 1149.1 controller with a 4-bit instruction register and no boundary regi
    ``0001``, IDCODE, "32 bits, ``0x0A6AB001``"
    ``0100``, MBIST_START, "1 bit, a level written at Update-DR and cleared by ``trst_n``. A change from 0 to 1 requests a run"
    ``0101``, MBIST_STATUS, "50 bits captured: [23:0] done for each macro, [47:24] fail for each macro, [48] start refused, [49] active"
-   ``0110``, MBIST_DIAG, "12 bits: [4:0] shifted in select a macro at Update-DR, Capture-DR loads [4:0] the selection and [11:5] its first failing address"
+   ``0110``, MBIST_DIAG, "12 bits: [4:0] shifted in select a macro at Update-DR, Capture-DR loads [4:0] the selection and [11:5] its first failing address. A selection of 24 to 31 reads address 0"
    ``1111`` and all others, BYPASS, 1 bit
 
 Macro ``m = 3 * lane + k`` is the index buffer for ``k`` = 0, the queue's low half for 1 and its high half
 for 2.
 
 - To start a run, write 1 to MBIST_START. To start again, write 0 and then 1. Neither a TAP reset nor a
-  write of 0 starts a run.
-- From a start request the VAGU holds ``op_ready`` and ``vrf_ready`` low for 6 ``clk`` cycles and then
-  decides. A start is taken only with the datapath idle (STATUS.idle and every buffer empty). Otherwise,
+  write of 0 starts a run. A start written while ``rst_n`` is low is lost. Write 0 and then 1 after the
+  release.
+- From a start request the VAGU holds ``op_ready``, ``vrf_ready`` and ``tlb_rsp_ready`` low for 6 ``clk``
+  cycles and then decides. A start is taken only with the datapath idle (STATUS.idle and every buffer
+  empty). Otherwise,
   and for a start while a run is active, it is refused and bit 48 is set until the next start that is taken.
 - A start that is taken clears the done, fail and address bits and sets bit 49 and STATUS bit 1. All 24
   macros are done 1,557 ``clk`` cycles after the lanes start (unit simulation), and bit 49 then clears.
@@ -284,7 +293,7 @@ Where requests meet
    "a sync acknowledge with no sync outstanding", "taken and dropped. It never matches a lane request"
    "a flush while a miss is outstanding", "the lane's request is sent again after the barrier. The lane never waits on a dropped response"
    "a fault with younger operations accepted", "the younger ones are cancelled and reach no bank"
-   "memory BIST against the datapath", "``op_ready`` and ``vrf_ready`` fall for 6 cycles before the decision, so no transfer meets the start. A start is refused unless the datapath is idle. While BIST owns the macros the datapath is in reset and its ports as in reset. The datapath leaves BIST from reset"
+   "memory BIST against the datapath", "``op_ready``, ``vrf_ready`` and ``tlb_rsp_ready`` fall for 6 cycles before the decision, so no transfer meets the start. A start is refused unless the datapath is idle. While BIST owns the macros the datapath is in reset and its ports as in reset. The datapath leaves BIST from reset"
    "one macro address read and written in one cycle", "never happens. Queue writes go to free entries or to open entries, and the entry to read is closed a cycle before. Index buffer writes need a credit, which returns only after the slot has been read"
    "AXI4-Lite read and write of one register together", "order free. The read returns the value before or after the write"
 
@@ -404,7 +413,8 @@ and bit 86 is 0 at the top's bank port.
 
 When ``cfg_merge_enable`` is 1 a lane queue merges a request into the newest open entry with the same line,
 tag and window if that entry is among its four newest, ORing the maps and the last bit. A request marked
-last merges only into the queue's newest entry. The queue issues entries in allocation order. Its fixed
-latency Q from its input register to ``bank_valid`` on an empty queue with a bank credit is 5 cycles, the
-write coming in the third of them, and it returns one ``xbar_credit`` for each merge and each entry issued.
+last merges only into the queue's newest entry. The queue issues entries in allocation order. On an empty
+queue with a bank credit a request on ``xbar_valid`` in cycle ``c`` gives ``bank_valid`` in ``c + 5``. That
+is a fixed latency Q of 4 cycles from the input register, in whose cycle the open-entry compare is made, and
+the write comes in the next cycle. The queue returns one ``xbar_credit`` for each merge and each entry issued.
 The top may take up to 4 cycles from ``bank_valid`` to ``bank_credit`` without lowering the queue's rate.

@@ -149,14 +149,13 @@ cycle  stage                                                                    
 9      coalescer lane FIFO entry                                                  top
 10     crossbar group register with the compare and merge result                  top
 11     crossbar output register                                                   top
-12     queue input register                                                       lane
-13     open-entry compare                                                         lane
-14     queue write, earliest issue choice                                         lane
-15     macro read                                                                 lane
-16     read data                                                                  lane
-17     queue output register, lane ``bank_valid``                                 lane
-18     bank slice buffer                                                          top
-19     slice output register, top ``bank_valid``                                  top
+12     queue input register, open-entry compare                                   lane
+13     queue write, earliest issue choice                                         lane
+14     macro read                                                                 lane
+15     read data                                                                  lane
+16     queue output register, lane ``bank_valid``                                 lane
+17     bank slice buffer                                                          top
+18     slice output register, top ``bank_valid``                                  top
 =====  =========================================================================  =====
 
 The operation FIFO is bypassed when it is empty, so an idle lane starts from its input register, and
@@ -166,20 +165,20 @@ measured the lane's request output in cycle 8 and the crossbar output in cycle 1
 The bank port is the first point that a testbench sees. The top testbench's figure
 ``issue_to_queue_cycles`` is therefore the cycle an element is accepted at its bank port, less its group's
 issue cycle, less the 5 fixed cycles from the queue write to the top bank port (3 in the queue and 2 in the
-bank slice). For group 0 of an idle unit that is 19 - 1 - 5 = 13. A TLB miss or a bank conflict adds
+bank slice). For group 0 of an idle unit that is 18 - 1 - 5 = 12. A TLB miss or a bank conflict adds
 cycles, and the figure is measured on the conflict-free stream only.
 
 =======================================================  =======================================  =========
 latency                                                  figure                                   limit
 =======================================================  =======================================  =========
-issue to queue write                                     13 cycles (count above)                  16 cycles
-Q, queue input register to lane ``bank_valid``, empty    5 cycles (queue unit simulation)
+issue to queue write                                     12 cycles (count above)                  16 cycles
+Q, queue input register to lane ``bank_valid``, empty    4 cycles (lane testbench, ``race``)
 queue with a bank credit
 queue write to top bank port, empty path                 5 cycles (3 queue, 2 slice)
 =======================================================  =======================================  =========
 
-The lane testbench checks Q in its ``race`` run, and the top testbench subtracts the 5 cycles after the
-write.
+The lane testbench checks Q in its ``race`` run, from ``xbar_valid`` at the lane port, and the top
+testbench subtracts the 5 cycles after the write.
 
 Credit loops
 ------------
@@ -198,9 +197,9 @@ counted flop by flop in the RTL, each the cycle in which the flop holds the valu
    group descriptors, 16, "issue (1), descriptor register (2), coalescer FIFO entry (3), group fires when its elements arrive (9), credit register (10), counter and issue flag (11)", 10, 6
    "coalescer lane FIFO, each lane", 8, "lane ``req_valid`` (n), FIFO entry, group fires (n+1), coalescer credit register (n+2), lane credit register (n+3), lane credit flag (n+4), next ``req_valid`` (n+5)", 5, 3
    "bank slice, each bank", 8, "issue choice, credit spent (n-3), macro read (n-2), read data (n-1), lane ``bank_valid`` (n), slice entry (n+1), slice output and credit register (n+2), lane credit register, usable in that cycle's issue choice (n+3)", 6, 2
-   completion FIFO, 32, "accept (0), first acceptance at the bank port (19), ``bank_end`` (20), sequencer end register (21), end counters and completion (22), ``op_ready`` (23)", 23, 9
+   completion FIFO, 32, "accept (0), first acceptance at the bank port (18), ``bank_end`` (19), sequencer end register (20), end counters and completion (21), ``op_ready`` (22)", 22, 10
    "queue, each lane", 128, "a merge returns its credit from the write stage, an entry at its issue choice", , not a limit
-   "index buffer, each lane", 64, "an index is readable two cycles after ``vrf_valid`` at the lane port and returns its credit when consumed", , not a limit
+   "index buffer, each lane", 64, "an element that waits for its index gives ``req_valid`` 7 cycles after that index's ``vrf_valid``, and the index returns its credit when consumed", , not a limit
 
 Length-8 operations give each lane one element, so each operation leaves the lane's FIFO the cycle after
 it enters and back-to-back operations keep six credits in flight. The ``stream`` run checks that they reach
@@ -252,8 +251,8 @@ Bank queue
 Each lane's queue keeps 128 entries in two ``fakeregfile_128x64`` halves, the low half holding entry bits 63
 to 0 and the high half the rest of the 87-bit entry. The four newest entries are shadowed in flops, in one
 slot for each value of the entry address modulo 4. Every macro write to an address writes its slot too, and
-each slot has its own clock gate. A request is registered (stage 12), compared with the open entries
-(stage 13) and written (stage 14). Entries issue in allocation order, one a cycle. The issue choice comes 3
+each slot has its own clock gate. A request is registered and compared with the open entries in
+stage 12 and written in stage 13. Entries issue in allocation order, one a cycle. The issue choice comes 3
 cycles before ``bank_valid``, and a bank credit is spent there.
 
 The following rules come from model-checking the queue:
@@ -266,7 +265,7 @@ The following rules come from model-checking the queue:
    D2, "A request marked last merges only into the newest entry and allocates otherwise, so its entry leaves after every other entry of its operation (M2)."
    D3, "At the write the target is checked again. It must still be open, still hold the same address, not be chosen for issue in this cycle, and D2 must still hold, or the request allocates."
    D4, "A request that meets the entry being issued allocates if the entry was chosen in the request's compare or write cycle. If the entry is chosen a cycle later the merge lands first and the read returns the merged entry. Either way each element reaches the bank once (P3)."
-   D5, "The issue choice may take the entry being allocated in the same write cycle, which gives Q = 5. Its shadow slot is written closed. The choice sees the compare's match and not the re-check, which itself depends on the choice, so a request whose merge the re-check refuses is allocated in its write cycle but chosen one cycle later."
+   D5, "The issue choice may take the entry being allocated in the same write cycle, which gives Q = 4. Its shadow slot is written closed. The choice sees the compare's match and not the re-check, which itself depends on the choice, so a request whose merge the re-check refuses is allocated in its write cycle but chosen one cycle later."
    D6, "Shadow hits are taken newest first. ``cfg_merge_enable`` is sampled at the compare. Entries allocated while it is low stay open, so two open entries of one key can exist, which is harmless because a merge goes to the newest."
    D7, "End markers never compare and are allocated closed."
    D8, "A merge returns one crossbar credit from the write stage, after the re-check, and an allocated entry returns one at its issue choice. At most one ``xbar_credit`` pulse leaves a cycle, and a counter holds the credits owed."
@@ -399,7 +398,8 @@ Macro ownership is a ``clk`` flop in ``vagu_mbist_ctrl``:
 - The TAP's MBIST_START register is a level, written at Update-DR and cleared by ``trst_n``.
   ``vagu_mbist_ctrl`` synchronizes it into ``clk`` and acts on its rising edge only. Software writes 0 and
   then 1 to start again, and a TAP reset cannot start a run.
-- A start first raises ``bist_request``, which holds ``op_ready`` and ``vrf_ready`` low. After 6 cycles,
+- A start first raises ``bist_request``, which holds ``op_ready``, ``vrf_ready`` and ``tlb_rsp_ready``
+  low. After 6 cycles,
   enough for a transfer taken just before to show in the idle signal (the unit simulation measured 3), the
   start is decided. Ownership sets if the datapath is idle (no accepted operation outstanding and every
   FIFO, queue and slice empty). Otherwise the start is refused and reported in ``MBIST_STATUS`` until the
