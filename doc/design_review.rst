@@ -37,7 +37,7 @@ random) and of the lane testbench (elements, refill, queue, merges, race, bist).
    T5, "West of the TLB arbiter the north strip carries 605 wires, 22.4 um of tracks at 27 wires per um, in 15 um. The south strip needs 15.5 um.", high, "Fixed. The floorplan derives each strip from its wires and cells, which gives a 22.68 um north strip and a 15.66 um south strip (the specification, section Floorplan).", "global route and detailed route of the top, 0 router violations (``runs/vagu_route.rst``)"
    T6, "The lane and top port budgets leave clock insertion out, so a port register late on its tree eats the other side's share.", medium, "Every budget counts from the mean clock arrival at the port registers, and the lane budgets are derived again on that basis.", "port budgets and skew at port registers, sign-off of both levels"
    T7, "A completion FIFO of 16 on a 22-cycle loop limits length-8 operations to 5.8 elements a cycle.", medium, "32 entries.", "``stream`` (length-8 operations back to back at 8 elements a cycle)"
-   T8, "An operation taken in the cycle the BIST start is decided is not yet visible as busy, and BIST takes the macros under it.", medium, "``bist_request`` holds ``op_ready`` and ``vrf_ready`` low for 6 cycles before the idle decision.", "``mbist`` (an operation offered during the start)"
+   T8, "An operation taken in the cycle the BIST start is decided is not yet visible as busy, and BIST takes the macros under it.", medium, "``bist_request`` holds ``op_ready``, ``vrf_ready`` and ``tlb_rsp_ready`` low for 6 cycles before the idle decision.", "``mbist`` (an operation offered during the start)"
    T9, "A flush while a response sits in the arbiter's output register leaves the stale translation installed in the lane after its flush.", medium, "The lanes' flush is one register behind the response path, and a flush wins over an install in the same cycle.", "``flush`` (flush pulse meets a miss being answered), lane ``refill`` (flush while answers arrive)"
    T10, "One end flag per bank cannot hold two operations' ends, so back-to-back operations hang.", medium, "One 6-bit end counter per bank.", "``stream`` and ``backtoback`` (short operations back to back)"
    T11, "The group descriptor FIFO has no depth and no flow control.", medium, "16 entries with credits, on a loop of at most 10.", "``stream``, ``backtoback``"

@@ -779,19 +779,19 @@ The indexed gather stream with every lane and queue busy is the heavier load. Th
 from the shift simulation is 4.0 mW, 0.144 of its workload (release run F, ``make measure-ir``). The macros count 1.5 mW each at full rate, and sign-off adds their Liberty energy on
 each clock edge. Measured drops:
 
-=====================================  ============================  ======  ===========================
-figure                                 at 1.0 times                  limit   source
-=====================================  ============================  ======  ===========================
-lane, gather stream, 27.9 mW (run F)   0.49% VDD, 0.52% VSS          0.6%    ``runs/vagu_release.rst``
-lane, 1.25 times (run F)               0.65%                         0.75%   ``make measure-ir``
-top, first grid, bumps as sources      6.10% VDD, 4.95% VSS          1.8%    ``runs/vagu_route.rst``
-top, final grid, 245.8 mW (run F)      1.37% VDD, 1.23% VSS          1.8%    ``runs/vagu_release.rst``
-top, 1.25 times (run F)                1.71%                         2.25%   ``make measure-ir``
-both levels, 1.25 times (run F)        2.37%                         3%      ``make measure-ir``
-top, 245.7 mW (release run 1.1)        1.46% (worse rail)            1.8%    ``runs/vagu_release11_signoff.txt``
-top, 1.25 times (release run 1.1)      1.82%                         2.25%   ``make measure-ir``
-both levels, 1.25 times (rel. run 1.1) 2.48%                         3%      ``make measure-ir``
-=====================================  ============================  ======  ===========================
+======================================  ============================  ======  ===========================
+figure                                  at 1.0 times                  limit   source
+======================================  ============================  ======  ===========================
+lane, gather stream, 27.9 mW (run F)    0.49% VDD, 0.52% VSS          0.6%    ``runs/vagu_release.rst``
+lane, 1.25 times (run F)                0.65%                         0.75%   ``make measure-ir``
+top, first grid, bumps as sources       6.10% VDD, 4.95% VSS          1.8%    ``runs/vagu_route.rst``
+top, final grid, 245.8 mW (run F)       1.37% VDD, 1.23% VSS          1.8%    ``runs/vagu_release.rst``
+top, 1.25 times (run F)                 1.71%                         2.25%   ``make measure-ir``
+both levels, 1.25 times (run F)         2.37%                         3%      ``make measure-ir``
+top, 245.7 mW (release run 1.1)         1.46% (worse rail)            1.8%    ``runs/vagu_release11_signoff.txt``
+top, 1.25 times (release run 1.1)       1.82%                         2.25%   ``make measure-ir``
+both levels, 1.25 times (rel. run 1.1)  2.48%                         3%      ``make measure-ir``
+======================================  ============================  ======  ===========================
 
 Both lane peaks sit at the index buffer and at the register files' clock buffer beside it, whose current
 does not depend on the traffic. With the final grid the top's worst points are clock buffers of its own,
