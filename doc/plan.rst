@@ -167,7 +167,7 @@ The bank port is the first point that a testbench sees. The top testbench's figu
 ``issue_to_queue_cycles`` is therefore the cycle an element is accepted at its bank port, less its group's
 issue cycle, less the 5 fixed cycles from the queue write to the top bank port (3 in the queue and 2 in the
 bank slice). For group 0 of an idle unit that is 19 - 1 - 5 = 13. A TLB miss or a bank conflict adds
-cycles, and the figure is measured on the conflict-free stream only.
+cycles, and the figure is the largest over the conflict-free streams of the ``stream`` run.
 
 =======================================================  =======================================  =========
 latency                                                  figure                                   limit
@@ -233,7 +233,10 @@ Completion follows the bank port, not the coalescer. In an operation's last grou
 bank queue exactly one transfer marked last, either on its final request or as an end marker (empty map)
 in the group's first cycle. End markers never merge and never reach a bank port. A bank slice lets a marker
 leave only after every older entry has been accepted at its port. Each slice pulses ``bank_end`` when the
-marked entry is accepted at the port or the marker leaves the buffer.
+marked entry is accepted at the port or the marker leaves the buffer. A marker may leave in the cycle in
+which the port accepts the marked entry of the operation before, so a slice passes one transfer a cycle,
+requests and markers alike. Its pulse then comes one cycle later, because ``bank_end`` carries one end a
+cycle.
 
 The sequencer keeps its accepted operations in a FIFO of 32 and one 6-bit end counter for each bank, so
 ends of back-to-back operations are never lost. It completes the oldest operation once its coalescer record

@@ -70,12 +70,14 @@ module vagu_bank_slice (
     // bank_ready arrives late in the cycle, so every next state is finished for both of its values
     // from registers and bank_ready only selects at the end.
     // An end marker never reaches the port. It leaves the buffer only when every older entry
-    // has been accepted, and not in a cycle that accepts a last entry, so one end pulse is
-    // made at a time.
+    // has been accepted, also in the cycle that accepts a last entry. bank_end carries one end
+    // a cycle, so the second end of such a cycle is owed and sent in the next. Both leave the
+    // output register empty, so an owed end never meets two new ones.
     reg          out_valid;
     reg  [85:0]  out_data;
     reg          out_last;
     reg          end_q;
+    reg          end_owed;
     reg          credit_q;
     wire         head_request;
     wire         head_end_marker;
@@ -92,6 +94,7 @@ module vagu_bank_slice (
     wire         idle_valid;
     wire         idle_end;
     wire         ready_end;
+    wire         ready_double;
     wire         take_request;
     wire         out_clock;
 
@@ -99,7 +102,7 @@ module vagu_bank_slice (
     assign head_end_marker = head_present & head_marker;
 
     assign idle_pop = head_present & !out_valid;
-    assign ready_pop = head_present & (!out_valid | !head_marker | !out_last);
+    assign ready_pop = head_present;
     assign idle_take = head_request & !out_valid;
 
     assign count_hold = count + {3'd0, lane_valid};
@@ -114,6 +117,7 @@ module vagu_bank_slice (
     assign idle_valid = out_valid | head_request;
     assign idle_end = head_end_marker & !out_valid;
     assign ready_end = (out_valid & out_last) | head_end_marker;
+    assign ready_double = out_valid & out_last & head_end_marker;
 
     assign take_request = bank_ready ? head_request : idle_take;
 
@@ -125,6 +129,7 @@ module vagu_bank_slice (
             count <= 4'd0;
             out_valid <= 1'b0;
             end_q <= 1'b0;
+            end_owed <= 1'b0;
             credit_q <= 1'b0;
         end else begin
             if (lane_valid) begin
@@ -134,7 +139,8 @@ module vagu_bank_slice (
             data_select <= bank_ready ? ready_select : idle_select;
             count <= bank_ready ? ready_count : idle_count;
             out_valid <= bank_ready ? head_request : idle_valid;
-            end_q <= bank_ready ? ready_end : idle_end;
+            end_q <= end_owed | (bank_ready ? ready_end : idle_end);
+            end_owed <= bank_ready ? (ready_double | (end_owed & ready_end)) : (end_owed & idle_end);
             credit_q <= bank_ready ? ready_pop : idle_pop;
         end
     end
