@@ -103,9 +103,11 @@ The vector register file:
 
 Software:
 
-- Change CTRL and flush with the unit idle when a clean cut is needed. Start memory BIST only with the unit
-  idle, or the start is refused. A start holds ``op_ready`` and ``vrf_ready`` low for 6 cycles even when it
-  is refused.
+- Change CTRL and flush with the unit idle when a clean cut is needed. After ``axi_rst_n`` alone CTRL reads
+  ``0x00000001``, but the datapath keeps the setting last written until CTRL is written again or ``rst_n``
+  is asserted, so write CTRL again after an AXI reset.
+- Start memory BIST only with the unit idle, or the start is refused. A start holds ``op_ready`` and
+  ``vrf_ready`` low for 6 cycles even when it is refused.
 
 Test
 ----

@@ -227,6 +227,9 @@ either order. One transaction is handled at a time on each of the read and write
 - ``wstrb`` applies per byte to CTRL.
 - ID and CTRL reset with ``axi_rst_n``. The four counters belong to the ``clk`` domain and reset with
   ``rst_n``.
+- The datapath uses its own copy of CTRL, which loads CTRL while ``rst_n`` is asserted and at every write
+  of CTRL. After ``axi_rst_n`` alone CTRL therefore reads ``0x00000001`` while the datapath goes on with the
+  setting last written, until CTRL is written again or ``rst_n`` is asserted.
 - Software changes CTRL while STATUS.idle is 1. A change during traffic still delivers every element exactly
   once, but the bank of elements in flight may follow either setting, so the order of one line's requests
   across the change is free.
@@ -297,11 +300,11 @@ the 4th when the pin rises. The rising edges of the pin's clock are numbered fro
 the pin changes. A port transfers at the edge that samples its valid and ready both high, and logic resets at the
 edge at which it takes its reset values.
 
-After ``rst_n`` falls, the top logic on the synchronizer's output (statistics counters, BIST ownership,
-configuration copies) resets at edge 3, the top datapath one register later at edge 4, and the lanes,
-which register their reset once more, at edge 5. After ``rst_n`` rises the synchronized logic runs from
-edge 5 and the lanes from edge 7. The top datapath stays in reset through edge 8 and runs from edge 9, so
-that no operation or credit meets a lane still in reset.
+After ``rst_n`` falls, the top logic on the synchronizer's output (statistics counters, BIST ownership)
+resets at edge 3, the top datapath one register later at edge 4, and the lanes, which register their reset
+once more, at edge 5. The datapath's copy of CTRL loads CTRL from edge 3. After ``rst_n`` rises the
+synchronized logic runs from edge 5 and the lanes from edge 7. The top datapath stays in reset through
+edge 8 and runs from edge 9, so that no operation or credit meets a lane still in reset.
 
 Every ready output closes one edge ahead of the logic behind it, so no port takes a transfer at an edge at
 or after which that logic resets. A valid output comes from a register of that logic, so its last offer
@@ -330,8 +333,8 @@ logic behind them runs.
   ``s_axi_arready``, ``s_axi_bvalid`` and ``s_axi_rvalid`` low. Counted in ``aclk`` edges, these take their
   last transfer at edge 2, the AXI4-Lite logic resets at edge 3, runs again from edge 5 after the pin
   rises, and the ready outputs rise for a first transfer at edge 6. A transaction in flight is lost, as the
-  manager is reset with it. The datapath runs on with the reset configuration, and it may see one extra
-  micro-TLB flush.
+  manager is reset with it. The datapath runs on with the hash and merge setting last written to CTRL,
+  although CTRL reads its reset value, and it may see one extra micro-TLB flush.
 - ``trst_n`` alone sets the TAP to Test-Logic-Reset at once with IDCODE selected, and aborts a BIST run.
   It resets the TAP's registers asynchronously, as IEEE 1149.1 allows, and the tester raises it with
   ``tck`` held low. The controller moves on the first ``tck`` edge after the pin rises. ``tdo`` carries no data outside the

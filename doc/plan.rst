@@ -375,8 +375,9 @@ BIST engine uses ``rst_n`` alone, and aborts when ownership falls while the Marc
   index buffers, resets the credit and end counters and sets the refill barrier. The counters of
   ``vagu_axi_regs`` reset too. CTRL keeps its value and the AXI4-Lite port goes on answering.
 - ``axi_rst_n`` alone returns ID and CTRL to their reset values and holds the AXI4-Lite handshake outputs
-  low. The datapath runs on with the reset configuration. The flush toggle may show one change to ``clk``,
-  which flushes the micro-TLBs once and is harmless.
+  low. The datapath keeps its own copy of CTRL, which loads CTRL only while ``rst_n`` is asserted and at a
+  write of CTRL, so the bank of a line does not move under traffic. The flush toggle may show one change
+  to ``clk``, which flushes the micro-TLBs once and is harmless.
 - ``trst_n`` alone puts the TAP in Test-Logic-Reset at once, clears the MBIST_START register and aborts
   memory BIST. The datapath is not touched unless BIST held it.
 
@@ -846,8 +847,9 @@ the wire, and the distance between the mean clock arrivals of the two levels' po
 
 The worst path, 437 ps from the reset register to a far lane, leaves 63 ps of the 500 ps for a slower
 placement than planned. Hold across the boundary is repaired on the top's side, which carries the skew.
-``cfg_hash_mode`` and ``cfg_merge_enable`` come from the ``aclk`` CTRL register, and since ``aclk`` is
-synchronous that path is timed as one ``clk`` cycle. ``lane_id`` is a different constant in each copy and
+``cfg_hash_mode`` and ``cfg_merge_enable`` come from ``clk`` registers that load the ``aclk`` CTRL register
+while ``rst_n`` is asserted and during the ``aclk`` cycle after a CTRL write. Since ``aclk`` is synchronous
+that path is timed as one ``clk`` cycle. ``lane_id`` is a different constant in each copy and
 is timed like any other input. The top's own port budgets are in the integration notes.
 
 Flat timing of the routed top with its eight routed lanes, each level with its own sign-off parasitics,

@@ -147,17 +147,17 @@ module vagu (
     assign port_hold = !core_rst_n | bist_own | bist_request;
 
     // CONFIGURATION TO LANES
+    // The datapath takes CTRL while rst_n is asserted and at each write of CTRL, never from the
+    // AXI reset, so that axi_rst_n alone cannot move the bank of a line under traffic.
     wire         cfg_merge_enable;
     wire         cfg_hash_mode;
+    wire         cfg_write;
     wire         cfg_flush;
     reg          lane_cfg_merge_enable;
     reg          lane_cfg_hash_mode;
 
     always @(posedge clk) begin
-        if (!core_rst_n) begin
-            lane_cfg_merge_enable <= 1'b1;
-            lane_cfg_hash_mode <= 1'b0;
-        end else begin
+        if (!core_rst_n | cfg_write) begin
             lane_cfg_merge_enable <= cfg_merge_enable;
             lane_cfg_hash_mode <= cfg_hash_mode;
         end
@@ -387,6 +387,7 @@ module vagu (
         .s_axi_rresp      (s_axi_rresp),
         .cfg_merge_enable (cfg_merge_enable),
         .cfg_hash_mode    (cfg_hash_mode),
+        .cfg_write        (cfg_write),
         .cfg_flush        (cfg_flush),
         .stat_idle        (sequencer_idle),
         .stat_bist_own    (bist_own),

@@ -31,6 +31,7 @@ module vagu_axi_regs (
     output reg  [1:0]  s_axi_rresp,
     output reg         cfg_merge_enable,
     output reg         cfg_hash_mode,
+    output reg         cfg_write,          // CTRL written, one aclk cycle
     output reg         cfg_flush,
     input  wire        stat_idle,
     input  wire        stat_bist_own,
@@ -127,9 +128,11 @@ module vagu_axi_regs (
         if (!axi_rst_n) begin
             cfg_merge_enable <= 1'b1;
             cfg_hash_mode    <= 1'b0;
+            cfg_write        <= 1'b0;
             flush_toggle     <= 1'b0;
             s_axi_bresp      <= RESPONSE_OKAY;
         end else begin
+            cfg_write <= write_ctrl & write_strobe;
             if (write_ctrl & write_strobe) begin
                 cfg_merge_enable <= write_data[0];
                 cfg_hash_mode    <= write_data[1];
