@@ -78,7 +78,8 @@ Second-level TLB:
 
 - Return the sync acknowledge (``tlb_rsp_sync``) only after the responses to every request received before
   the sync request. The block drops stale responses under this barrier after each reset, BIST run and
-  flush, and it relies on none of them arriving later.
+  flush, and it relies on none of them arriving later. A sync left unanswered when a BIST run starts stays
+  outstanding across the run, and the block then waits for its acknowledge instead of sending another.
 - When the block's ``rst_n`` is asserted, cancel every request of the block that has not been answered, a
   sync included, and never answer it. The block sends a new sync after the release and expects an
   acknowledge to that one only.

@@ -188,10 +188,13 @@ for it, and the entry covers every address with the same ``VA[47:21]``, translat
 ``PA = {PPN[31:9], VA[20:0]}``. Otherwise the page is 4 KB.
 
 A barrier stands after every ``rst_n`` release, every end of memory BIST and every flush. While it stands
-the VAGU sends one request with ``tlb_req_sync`` set and no lane request, and takes and drops every response
-but one with ``tlb_rsp_sync`` set. A flush during a barrier sends a further sync, and the barrier ends at
-the acknowledge of the latest sync sent. An acknowledge with no sync outstanding is taken and dropped, and a
-response with ``tlb_rsp_sync`` set never matches a lane request. A flush also toggles the lanes' generation
+the VAGU sends no lane request, takes and drops every response but one with ``tlb_rsp_sync`` set, and ends
+the barrier at the acknowledge of the sync outstanding. At most one sync is outstanding. A barrier that
+begins with none outstanding sends one request with ``tlb_req_sync`` set. A flush during a barrier sends
+none. Neither does the end of memory BIST while a sync sent before the run is unanswered, because the
+second-level TLB keeps that sync across the run and no lane request has gone out since. Its acknowledge
+then ends the barrier. An acknowledge with no sync outstanding is taken and dropped, and a response with
+``tlb_rsp_sync`` set never matches a lane request. A flush also toggles the lanes' generation
 bits and sends the pending misses again after the barrier. A response whose tag does not match a pending
 request of its lane and generation is taken and dropped. ``tlb_rsp_ready`` is high from the first cycle
 after the ``clk`` domain leaves reset, so stale responses drain at once.
@@ -285,6 +288,7 @@ Where requests meet
    "duplicate indices, or stride 0, in a gather or scatter", "the elements share a request or follow in later requests of the same line, in element order. Stores to the same bytes take effect in element order under the consumer's rule above"
    "a refill response after a flush or a reset", "taken and dropped under the barrier. The miss is sent again with the new generation"
    "a sync acknowledge with no sync outstanding", "taken and dropped. It never matches a lane request"
+   "a sync unanswered when memory BIST starts", "still outstanding after the run. No further sync goes out, and no lane request before its acknowledge. Responses to requests sent before the run are dropped under the barrier"
    "a flush while a miss is outstanding", "the lane's request is sent again after the barrier. The lane never waits on a dropped response"
    "a fault with younger operations accepted", "the younger ones are cancelled and reach no bank"
    "memory BIST against the datapath", "``op_ready`` and ``vrf_ready`` fall for 6 cycles before the decision, so no transfer meets the start. A start is refused unless the datapath is idle. While BIST owns the macros the datapath is in reset and its ports as in reset. The datapath leaves BIST from reset"
@@ -341,7 +345,8 @@ logic behind them runs.
   Shift states. The datapath is untouched unless BIST owned it, in which case it leaves BIST from reset as
   below.
 - While BIST owns the macros the ``clk`` ports behave as during ``rst_n``, and when ownership ends they
-  behave as after ``rst_n`` rises.
+  behave as after ``rst_n`` rises, except that no sync request goes out while one sent before the run is
+  unanswered.
 
 An access offered from the first cycle after a pin rises is held by its valid until ready rises and is then
 taken once: an operation or an index at edge 10, an AXI4-Lite address or data at ``aclk`` edge 6, and a TAP

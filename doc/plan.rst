@@ -62,7 +62,7 @@ Top units:
    ``vagu_crossbar``, spine centre, "8 output registers of 88 bits, group hold", 900, "1,236", "2,200"
    ``vagu_bank_slice`` x 8, east strip, "8 entries of 87 bits, output register, credit and end flops each", "6,300", "6,368", "9,000"
    ``vagu_vrf_slice`` x 8, west strip, "2-entry skid buffer of 64 bits, credit counter", "1,100", "1,656", "1,800"
-   ``vagu_tlb_arbiter``, north strip, "8 request registers, generation bits, barrier and sync counts", 400, 447, 800
+   ``vagu_tlb_arbiter``, north strip, "8 request registers, generation bits, barrier and sync flag", 400, 447, 800
    ``vagu_axi_regs``, north strip, "CTRL, flush toggle, four 32-bit counters", 250, 231, 900
    "``vagu_tap``, ``vagu_mbist_ctrl``", south strip, "IEEE 1149.1 controller, instruction and data registers, BIST request and start, result capture", 200, 201, 700
    repeaters and resets, all, "reset synchronizers, lane reset and configuration registers, BIST start stages, statistics registers, long-wire repeaters", 20, 46, "1,500"
@@ -328,13 +328,16 @@ a unit-stride stream over a large page runs without misses.
 The arbiter in the north strip keeps one request register and one generation bit for each lane and
 forwards requests round robin with the tag ``{generation, lane}``. A one-bit generation alone cannot tell a
 stale response after a flush and a reset in a row, so a barrier is added. It is set at every reset release,
-which includes the end of a BIST run, and on every flush. While it is set the arbiter sends one sync
-request, forwards no lane request and drops every response but the sync acknowledge.
+which includes the end of a BIST run, and on every flush. While it is set the arbiter forwards no lane
+request and drops every response but the sync acknowledge, which ends it.
 
-The arbiter counts the syncs it has sent and those acknowledged, in 2 bits each. An acknowledge ends the
-barrier only when the two counts become equal, and an acknowledge with no sync outstanding is dropped. A
-response with ``tlb_rsp_sync`` set never matches a lane request, so a stray acknowledge cannot install a
-translation.
+The arbiter keeps one flag for a sync outstanding, set when the second-level TLB takes a sync and cleared
+by its acknowledge. Only ``rst_n`` clears it otherwise, because the second-level TLB cancels a sync on
+``rst_n`` alone and keeps it across a BIST run. A barrier sends a sync only when it begins with the flag
+clear. A flush starts a barrier only when none stands, and a sync outstanding when BIST ends was sent
+after every lane request, so its acknowledge ends the barrier after the run. At most one sync is therefore
+outstanding, and the flag is exact. An acknowledge with no sync outstanding is dropped. A response with
+``tlb_rsp_sync`` set never matches a lane request, so a stray acknowledge cannot install a translation.
 
 The barrier relies on two duties of the second-level TLB:
 

@@ -327,6 +327,7 @@ module vagu (
     // TLB REFILL ARBITER
     vagu_tlb_arbiter u_tlb_arbiter (
         .clk            (clk),
+        .rst_n          (core_rst_n),
         .rst            (datapath_rst),
         .scan_en        (scan_en),
         .flush          (cfg_flush),

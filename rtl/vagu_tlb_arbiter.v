@@ -1,6 +1,7 @@
 // Refill arbiter between the lane micro-TLBs and the second-level TLB.
 module vagu_tlb_arbiter (
     input  wire          clk,
+    input  wire          rst_n,            // rst_n alone, not BIST
     input  wire          rst,
     input  wire          scan_en,
     input  wire          flush,
@@ -58,17 +59,14 @@ module vagu_tlb_arbiter (
     endgenerate
 
     // BARRIER
-    // Set at reset release and by every flush. One sync request goes out, and the barrier holds
-    // until its acknowledge, which the second-level TLB returns after every earlier response.
-    // Syncs sent and acknowledged are counted, so an acknowledge clears the barrier only when it
-    // answers the latest sync, and one that arrives with nothing outstanding is dropped.
+    // Set at reset release and by every flush, and cleared by the acknowledge of the one sync
+    // outstanding, which the second-level TLB returns after every earlier response. That TLB
+    // cancels a sync only on rst_n, so the outstanding flag is set by the transfer and survives
+    // BIST. A sync still outstanding when BIST ends serves the new barrier, and no second one
+    // is sent. An acknowledge with no sync outstanding is dropped.
     reg          barrier;
     reg          sync_sent;
-    reg  [1:0]   syncs_sent;
-    reg  [1:0]   syncs_acknowledged;
-    wire         sync_outstanding;
-
-    assign sync_outstanding = syncs_sent != syncs_acknowledged;
+    reg          sync_outstanding;
 
     // ROUND ROBIN
     // The lanes after the last one served are held as a mask, and the pick is a one-hot: the
@@ -190,6 +188,17 @@ module vagu_tlb_arbiter (
                             (generation[response_lane] == response_tag[3]);
     assign sync_ack = response_valid & response_sync & sync_outstanding;
 
+    // SYNC OUTSTANDING
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            sync_outstanding <= 1'b0;
+        end else if (out_valid & out_sync & tlb_req_ready) begin
+            sync_outstanding <= 1'b1;
+        end else if (sync_ack) begin
+            sync_outstanding <= 1'b0;
+        end
+    end
+
     // REQUEST STATE
     always @(posedge clk) begin
         if (rst) begin
@@ -197,9 +206,7 @@ module vagu_tlb_arbiter (
             request_sent <= 8'd0;
             generation <= 8'd0;
             barrier <= 1'b1;
-            sync_sent <= 1'b0;
-            syncs_sent <= 2'd0;
-            syncs_acknowledged <= 2'd0;
+            sync_sent <= sync_outstanding;
             priority_mask <= 7'd0;
         end else begin
             for (i = 0; i < 8; i = i + 1) begin
@@ -223,16 +230,10 @@ module vagu_tlb_arbiter (
                     priority_mask[i] <= (pick & ((8'd1 << i) - 8'd1)) != 8'd0;
                 end
             end
-            if (send_sync) begin
-                syncs_sent <= syncs_sent + 2'd1;
-            end
-            if (sync_ack) begin
-                syncs_acknowledged <= syncs_acknowledged + 2'd1;
-            end
             if (flush & !barrier) begin
                 barrier <= 1'b1;
                 sync_sent <= 1'b0;
-            end else if (sync_ack & (syncs_acknowledged + 2'd1 == syncs_sent)) begin
+            end else if (sync_ack) begin
                 barrier <= 1'b0;
             end else if (send_sync) begin
                 sync_sent <= 1'b1;
