@@ -33,7 +33,7 @@ random) and of the lane testbench (elements, refill, queue, merges, race, bist).
    T1, "A request matches an open entry at the compare, its merge credit leaves, and the re-check at the write turns it into an allocation. The crossbar holds one credit too many and the queue overflows.", high, "The merge credit and ``stat_merge`` leave from the write stage, after the re-check.", "queue model check, lane ``merges`` (credits counted against merges with the queue stalled), every lane run ends with the credit counts checked"
    T2, "A request in the write stage is not yet in the shadow table, so the next one of the same key allocates a second open entry, and a third merges into the older one, ahead of the second. Stores to the same bytes leave out of element order.", high, "A write-stage bypass compares the entry being written, and a request merges only into the newest open entry of its key.", "queue model check (M1, P1), lane ``queue`` and ``race`` (the order check refuses a merge past a newer entry of the same line)"
    T3, "A request marked last merges into an older entry of its line, that entry leaves first, ``bank_end`` pulses early and ``op_done`` comes before the operation's last request.", high, "A last request merges only into the newest entry and allocates otherwise, so its entry leaves after every other entry of its operation. This keeps the merge where it is safe instead of forbidding it.", "queue model check (M2), ``conflicts`` and ``workload`` (completion checked after every request of the operation reached its bank port)"
-   T4, "After two resets, or a BIST run, a stray sync acknowledge arrives with tag ``0000``, matches lane 0 in generation 0 and installs a false translation.", high, "A response with ``tlb_rsp_sync`` set never matches a lane request. The arbiter counts syncs sent and acknowledged, the barrier ends only when the counts agree, and an acknowledge with none outstanding is dropped.", "``flush`` (two flushes and a reset with refills in flight), ``resets``, ``mbist`` (two full runs and two aborted ones)"
+   T4, "After two resets, or a BIST run, a stray sync acknowledge arrives with tag ``0000``, matches lane 0 in generation 0 and installs a false translation.", high, "A response with ``tlb_rsp_sync`` set never matches a lane request. The arbiter keeps a sync-outstanding flag that only ``rst_n`` clears, so at most one sync is outstanding, also across BIST, the barrier ends at its acknowledge, and an acknowledge with none outstanding is dropped.", "``flush`` (two flushes and a reset with refills in flight), ``resets``, ``mbist`` (two full runs and two aborted ones, and a sync held across one and two runs)"
    T5, "West of the TLB arbiter the north strip carries 605 wires, 22.4 um of tracks at 27 wires per um, in 15 um. The south strip needs 15.5 um.", high, "Fixed. The floorplan derives each strip from its wires and cells, which gives a 22.68 um north strip and a 15.66 um south strip (the specification, section Floorplan).", "global route and detailed route of the top, 0 router violations (``runs/vagu_route.rst``)"
    T6, "The lane and top port budgets leave clock insertion out, so a port register late on its tree eats the other side's share.", medium, "Every budget counts from the mean clock arrival at the port registers, and the lane budgets are derived again on that basis.", "port budgets and skew at port registers, sign-off of both levels"
    T7, "A completion FIFO of 16 on a 22-cycle loop limits length-8 operations to 5.8 elements a cycle.", medium, "32 entries.", "``stream`` (length-8 operations back to back at 8 elements a cycle)"
