@@ -80,7 +80,8 @@ Second-level TLB:
 
 - Return the sync acknowledge (``tlb_rsp_sync``) only after the responses to every request received before
   the sync request. The block drops stale responses under this barrier after each reset, BIST run and
-  flush, and it relies on none of them arriving later.
+  flush, and it relies on none of them arriving later. A sync left unanswered when a BIST run starts stays
+  outstanding across the run, and the block then waits for its acknowledge instead of sending another.
 - When the block's ``rst_n`` is asserted, cancel every request of the block that has not been answered, a
   sync included, and never answer it. The block sends a new sync after the release and expects an
   acknowledge to that one only.
@@ -105,9 +106,11 @@ The vector register file:
 
 Software:
 
-- Change CTRL and flush with the unit idle when a clean cut is needed. Start memory BIST only with the unit
-  idle, or the start is refused. A start holds ``op_ready``, ``vrf_ready`` and ``tlb_rsp_ready`` low for 6
-  cycles even when it is refused.
+- Change CTRL and flush with the unit idle when a clean cut is needed. After ``axi_rst_n`` alone CTRL reads
+  ``0x00000001``, but the datapath keeps the setting last written until CTRL is written again or ``rst_n``
+  is asserted, so write CTRL again after an AXI reset.
+- Start memory BIST only with the unit idle, or the start is refused. A start holds ``op_ready``,
+  ``vrf_ready`` and ``tlb_rsp_ready`` low for 6 cycles even when it is refused.
 
 Test
 ----

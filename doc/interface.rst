@@ -192,11 +192,13 @@ for it, and the entry covers every address with the same ``VA[47:21]``, translat
 ``PA = {PPN[31:9], VA[20:0]}``. Otherwise the page is 4 KB.
 
 A barrier stands after every ``rst_n`` release, every end of memory BIST and every flush. While it stands
-the VAGU sends one request with ``tlb_req_sync`` set and no lane request, and takes and drops every response
-but one with ``tlb_rsp_sync`` set. A flush during a barrier whose sync is out sends no further sync. The
-barrier ends at the acknowledge of the latest sync sent. An acknowledge with no sync outstanding is taken
-and dropped, and a
-response with ``tlb_rsp_sync`` set never matches a lane request. A flush also toggles the lanes' generation
+the VAGU sends no lane request and takes and drops every response but one with ``tlb_rsp_sync`` set. A
+barrier that begins with no sync outstanding sends one request with ``tlb_req_sync`` set, so at most one
+sync is outstanding. A flush during a barrier whose sync is out sends no further sync. Neither does the end
+of memory BIST while a sync sent before the run is unanswered, because the second-level TLB keeps that sync
+across the run and no lane request has gone out since. The barrier ends at the acknowledge of the latest
+sync sent. An acknowledge with no sync outstanding is taken and dropped, and a response with
+``tlb_rsp_sync`` set never matches a lane request. A flush also toggles the lanes' generation
 bits and sends the pending misses again after the barrier. A response whose tag does not match a pending
 request of its lane and generation is taken and dropped. ``tlb_rsp_ready`` is high from the first cycle
 after the ``clk`` domain leaves reset, so stale responses drain at once. Outside reset it falls only for the
@@ -233,6 +235,9 @@ either order. One transaction is handled at a time on each of the read and write
 - ``wstrb`` applies per byte to CTRL.
 - ID and CTRL reset with ``axi_rst_n``. The four counters belong to the ``clk`` domain and reset with
   ``rst_n``. A BIST run leaves them unchanged.
+- The datapath uses its own copy of CTRL, which loads CTRL while ``rst_n`` is asserted and at every write
+  of CTRL. After ``axi_rst_n`` alone CTRL therefore reads ``0x00000001`` while the datapath goes on with the
+  setting last written, until CTRL is written again or ``rst_n`` is asserted.
 - A CTRL write or a flush acts on every operation accepted after its write response.
 - Software changes CTRL while STATUS.idle is 1. A change during traffic still delivers every element exactly
   once, but the bank of elements in flight may follow either setting, so the order of one line's requests
@@ -291,6 +296,7 @@ Where requests meet
    "duplicate indices, or stride 0, in a gather or scatter", "the elements share a request or follow in later requests of the same line, in element order. Stores to the same bytes take effect in element order under the consumer's rule above"
    "a refill response after a flush or a reset", "taken and dropped under the barrier. The miss is sent again with the new generation"
    "a sync acknowledge with no sync outstanding", "taken and dropped. It never matches a lane request"
+   "a sync unanswered when memory BIST starts", "still outstanding after the run. No further sync goes out, and no lane request before its acknowledge. Responses to requests sent before the run are dropped under the barrier"
    "a flush while a miss is outstanding", "the lane's request is sent again after the barrier. The lane never waits on a dropped response"
    "a fault with younger operations accepted", "the younger ones are cancelled and reach no bank"
    "memory BIST against the datapath", "``op_ready``, ``vrf_ready`` and ``tlb_rsp_ready`` fall for 6 cycles before the decision, so no transfer meets the start. A start is refused unless the datapath is idle. While BIST owns the macros the datapath is in reset and its ports as in reset. The datapath leaves BIST from reset"
@@ -306,11 +312,11 @@ the 4th when the pin rises. The rising edges of the pin's clock are numbered fro
 the pin changes. A port transfers at the edge that samples its valid and ready both high, and logic resets at the
 edge at which it takes its reset values.
 
-After ``rst_n`` falls, the top logic on the synchronizer's output (statistics counters, BIST ownership,
-configuration copies) resets at edge 3, the top datapath one register later at edge 4, and the lanes,
-which register their reset once more, at edge 5. After ``rst_n`` rises the synchronized logic runs from
-edge 5 and the lanes from edge 7. The top datapath stays in reset through edge 8 and runs from edge 9, so
-that no operation or credit meets a lane still in reset.
+After ``rst_n`` falls, the top logic on the synchronizer's output (statistics counters, BIST ownership)
+resets at edge 3, the top datapath one register later at edge 4, and the lanes, which register their reset
+once more, at edge 5. The datapath's copy of CTRL loads CTRL from edge 3. After ``rst_n`` rises the
+synchronized logic runs from edge 5 and the lanes from edge 7. The top datapath stays in reset through
+edge 8 and runs from edge 9, so that no operation or credit meets a lane still in reset.
 
 Every ready output closes one edge ahead of the logic behind it, so no port takes a transfer at an edge at
 or after which that logic resets. A valid output comes from a register of that logic, so its last offer
@@ -339,15 +345,16 @@ logic behind them runs.
   ``s_axi_arready``, ``s_axi_bvalid`` and ``s_axi_rvalid`` low. Counted in ``aclk`` edges, these take their
   last transfer at edge 2, the AXI4-Lite logic resets at edge 3, runs again from edge 5 after the pin
   rises, and the ready outputs rise for a first transfer at edge 6. A transaction in flight is lost, as the
-  manager is reset with it. The datapath runs on with the reset configuration, and it may see one extra
-  micro-TLB flush.
+  manager is reset with it. The datapath runs on with the hash and merge setting last written to CTRL,
+  although CTRL reads its reset value, and it may see one extra micro-TLB flush.
 - ``trst_n`` alone sets the TAP to Test-Logic-Reset at once with IDCODE selected, and aborts a BIST run.
   It resets the TAP's registers asynchronously, as IEEE 1149.1 allows, and the tester raises it with
   ``tck`` held low. The controller moves on the first ``tck`` edge after the pin rises. ``tdo`` carries no data outside the
   Shift states. The datapath is untouched unless BIST owned it, in which case it leaves BIST from reset as
   below.
 - While BIST owns the macros the ``clk`` ports behave as during ``rst_n``, and when ownership ends they
-  behave as after ``rst_n`` rises.
+  behave as after ``rst_n`` rises, except that no sync request goes out while one sent before the run is
+  unanswered.
 
 An access offered from the first cycle after a pin rises is held by its valid until ready rises and is then
 taken once: an operation or an index at edge 10, an AXI4-Lite address or data at ``aclk`` edge 6, and a TAP
