@@ -196,7 +196,8 @@ and sits out the upper 64. While BIST owns the macros, the datapath is held in r
 ``vrf_ready`` stay low.
 
 The TAP follows IEEE 1149.1 with a 4-bit instruction register and no boundary register. Capture-IR loads
-``0001``, and data shifts least significant bit first. ``tdo`` changes on the falling edge of ``tck`` and is
+``0001``, and data shifts least significant bit first. The instruction and the data register outputs change
+on the falling edge of ``tck`` in Update-IR and Update-DR. ``tdo`` changes on the falling edge of ``tck`` and is
 driven low outside Shift-IR and Shift-DR, because the block has no enable for it.
 
 .. csv-table:: Instructions
@@ -327,9 +328,10 @@ functional models from the typical Liberty files, without timing.
    ``make bist-svf-bad``, "final netlists, SVF file expecting bit 37 set", "``0x0000000FFFFFF``", as a pass, fails on bit 37 alone
    ``make bist-svf-rtl``, RTL, ``0x0000000FFFFFF``, "macro ``m`` reads ``m``, address 0", "pass, 24 of 24 macros"
 
-In the replay on the final netlists, ``op_ready`` falls 5 ``clk`` cycles after the ``tck`` edge that leaves
-Update-DR with the start level set, and rises again 1,572 cycles after that edge, when BIST has released the
-macros and the datapath has left reset. The RTL replay gives the same counts. The expected mismatches of the
+In the RTL replay, ``op_ready`` falls 5 ``clk`` cycles after the falling ``tck`` edge in Update-DR with the
+start level set, and rises again 1,572 cycles after that edge, when BIST has released the macros and the
+datapath has left reset. The fall takes 4 cycles in the top testbench, whose ``tck`` edge meets ``clk`` at
+another phase. The replay on the final netlists has not been run on this RTL. The expected mismatches of the
 faulty run come from the same script (``scripts/bist_svf.py expect``), which also gives the plusargs that
 put the stuck bit into the register file model.
 

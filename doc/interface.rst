@@ -237,7 +237,9 @@ Test access port
 ----------------
 
 An IEEE 1149.1 controller with a 4-bit instruction register and no boundary register. Capture-IR loads
-``0001``, and Test-Logic-Reset selects IDCODE. Data shifts least significant bit first.
+``0001``, and Test-Logic-Reset selects IDCODE. Data shifts least significant bit first. The instruction and
+the data register outputs change on the falling edge of ``tck`` in Update-IR and Update-DR, so ``tck`` may
+stop low in either state after that edge.
 
 .. csv-table::
    :header: IR, instruction, data register

@@ -396,7 +396,8 @@ addresses with two backgrounds come to 1,536 cycles. The unit simulation measure
 
 Macro ownership is a ``clk`` flop in ``vagu_mbist_ctrl``:
 
-- The TAP's MBIST_START register is a level, written at Update-DR and cleared by ``trst_n``.
+- The TAP's MBIST_START register is a level, written on the falling edge of ``tck`` in Update-DR and
+  cleared by ``trst_n``.
   ``vagu_mbist_ctrl`` synchronizes it into ``clk`` and acts on its rising edge only. Software writes 0 and
   then 1 to start again, and a TAP reset cannot start a run.
 - A start first raises ``bist_request``, which holds ``op_ready`` and ``vrf_ready`` low. After 6 cycles,

@@ -119,7 +119,7 @@ module vagu_mbist_ctrl (
 
     // DIAGNOSTIC ADDRESS
     // The select is static when read. Each bit passes its own synchronizer, and a change settles
-    // here within a few cycles, long before the next capture two test clock periods later.
+    // here within a few cycles, long before the next capture two and a half test clock periods later.
     wire [4:0] diag_select_held;
 
     genvar select_bit;

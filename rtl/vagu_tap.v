@@ -82,7 +82,8 @@ module vagu_tap (
             instruction_shift <= {tdi, instruction_shift[3:1]};
     end
 
-    always @(posedge tck or negedge trst_n) begin
+    // falling edge in Update-IR
+    always @(negedge tck or negedge trst_n) begin
         if (!trst_n)
             instruction <= INSTRUCTION_IDCODE;
         else if (state == TEST_LOGIC_RESET)
@@ -106,9 +107,10 @@ module vagu_tap (
     // RESULT CAPTURE WINDOW
     // Status and diagnostic bits come from the core clock domain without synchronizers. They change
     // only while a run is active or within a few core cycles of a start request, and done_all is low
-    // from that start until the run ends. The settle count covers the test clock periods after our
-    // own start request before the synchronized done_all can show it, so every captured bit has been
-    // stable for at least a test clock period and no word is torn.
+    // from that start until the run ends. The start level rises on the falling edge in Update-DR, and
+    // the settle count loads on the rising edge that leaves it and covers the test clock periods before
+    // the synchronized done_all can show the start. Every captured bit has then been stable for at least
+    // a test clock period and no word is torn.
     wire      done_sync;
     reg [1:0] settle_count;
     wire      capture_allowed;
@@ -156,25 +158,31 @@ module vagu_tap (
     end
 
     // UPDATE
+    // Update-DR acts on the falling edge, so a start takes effect with TCK stopped in that state.
     wire start_update;
 
     assign start_update = (state == UPDATE_DR) & select_start;
 
-    always @(posedge tck or negedge trst_n) begin
+    always @(negedge tck or negedge trst_n) begin
         if (!trst_n) begin
             mbist_start_level <= 1'b0;
-            mbist_diag_select  <= 5'd0;
-            settle_count       <= 2'd0;
+            mbist_diag_select <= 5'd0;
         end else begin
             if (start_update)
                 mbist_start_level <= start_shift;
             if ((state == UPDATE_DR) & select_diag)
                 mbist_diag_select <= diag_shift[4:0];
-            if (start_update & start_shift)
-                settle_count <= 2'd3;
-            else if (settle_count != 2'd0)
-                settle_count <= settle_count - 2'd1;
         end
+    end
+
+    // settle count
+    always @(posedge tck or negedge trst_n) begin
+        if (!trst_n)
+            settle_count <= 2'd0;
+        else if (start_update & start_shift)
+            settle_count <= 2'd3;
+        else if (settle_count != 2'd0)
+            settle_count <= settle_count - 2'd1;
     end
 
     // TEST DATA OUTPUT

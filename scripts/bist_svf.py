@@ -561,9 +561,11 @@ def report(arguments):
     period_ps = round(1e12 / CLOCK_HZ)
     wait_ns = player.run_count * 1e9 / player.frequency if player.frequency else 0
     if "bist_cycles" in figures:
-        print("FIGURE mbist_cycles %d (clk cycles from the TCK edge that leaves Update-DR with MBIST_START 1 to "
+        print("FIGURE mbist_cycles %d (clk cycles from the falling TCK edge in Update-DR with MBIST_START 1 to "
               "op_ready high again)" %
               figures["bist_cycles"])
+    if "ready_fall_cycles" in figures:
+        print("FIGURE ready_fall_cycles %d (clk cycles from that edge to op_ready low)" % figures["ready_fall_cycles"])
     if "ready_low_cycles" in figures:
         print("FIGURE ready_low_cycles %d (op_ready low for BIST)" % figures["ready_low_cycles"])
     print("FIGURE wait_tck %d (%.0f ns, %d clk cycles at %.3f ns)" %

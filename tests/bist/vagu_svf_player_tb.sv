@@ -164,8 +164,8 @@ module vagu_svf_player_tb;
   end
 
   // READY MONITOR
-  // op_ready is low while BIST owns the macros, which times each run at the ports from the start of the
-  // RUNTEST before it.
+  // op_ready is low while BIST owns the macros, which times each run at the ports from the falling TCK edge
+  // in Update-DR of the scan before its RUNTEST, where the start level is written.
   bit  last_op_ready;
   int  ready_fall_cycle;
   int  run_start_cycle;
@@ -175,15 +175,18 @@ module vagu_svf_player_tb;
       ready_fall_cycle = cycle;
     if (rst_n && !last_op_ready && op_ready && run_start_cycle >= 0) begin
       $display("FIGURE bist_cycles %0d", cycle - run_start_cycle);
-      if (ready_fall_cycle > run_start_cycle)
+      if (ready_fall_cycle > run_start_cycle) begin
+        $display("FIGURE ready_fall_cycles %0d", ready_fall_cycle - run_start_cycle);
         $display("FIGURE ready_low_cycles %0d", cycle - ready_fall_cycle);
+      end
     end
     last_op_ready = op_ready;
   end
 
   // TAP DRIVER
   int half_ps;
-  int tck_rise_cycle;
+  int tck_fall_cycle;
+  int tck_fall_before_cycle;
   int steps;
   int scans;
   int mismatches;
@@ -194,9 +197,10 @@ module vagu_svf_player_tb;
     #(half_ps / 1000.0);
     tdo_value = tdo;
     tck = 1'b1;
-    tck_rise_cycle = cycle;
     #(half_ps / 1000.0);
+    tck_fall_before_cycle = tck_fall_cycle;
     tck = 1'b0;
+    tck_fall_cycle = cycle;
   endtask
 
   // VECTOR PLAYER
@@ -250,7 +254,8 @@ module vagu_svf_player_tb;
     scan_en = 1'b0;
     test_mode = 1'b0;
     half_ps = 20000;
-    tck_rise_cycle = 0;
+    tck_fall_cycle = 0;
+    tck_fall_before_cycle = 0;
     steps = 0;
     scans = 0;
     mismatches = 0;
@@ -297,8 +302,10 @@ module vagu_svf_player_tb;
           steps++;
         end
         "R": begin
-          run_start_cycle = tck_rise_cycle;
-          $display("RUN line %0d %0d TCK from the TCK edge at cycle %0d", values[2], values[0], tck_rise_cycle);
+          // the last fall but one is in Update-DR
+          run_start_cycle = tck_fall_before_cycle;
+          $display("RUN line %0d %0d TCK from the falling TCK edge at cycle %0d", values[2], values[0],
+                   run_start_cycle);
           for (int i = 0; i < values[0]; i++)
             tck_cycle(values[1][0], 1'b0, unused);
           steps += values[0];
