@@ -26,7 +26,7 @@
       "+test=flush",
       "+test=resets",
       "+test=mbist",
-      "+test=mbist_faults +stuck1=u_lane1.u_index_buffer.u_sram.u_macro +stuck1_word=37 +stuck2=u_lane4.u_queue.u_store_low.u_macro +stuck2_word=100 +stuck3=u_lane4.u_queue.u_store_high.u_macro +stuck3_word=90",
+      "+test=mbist_faults +stuck1=u_lane1.u_index_buffer.u_sram.u_macro +stuck1_word=37 +stuck2=u_lane4.u_queue.u_store_low.u_macro +stuck2_word=100 +stuck3=u_lane4.u_queue.u_store_high.u_macro +stuck3_word=90 +coupling1=18:19:20:rise1 +coupling2=1:72:71:fall0",
       "+test=axi",
       "+test=random +seed=1",
       "+test=random +seed=2"

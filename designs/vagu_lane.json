@@ -34,7 +34,8 @@
       "+test=race",
       "+test=counterexamples",
       "+test=bist +lane=5",
-      "+test=bist +lane=2 +stuck1=u_sram.u_macro +stuck1_word=63 +stuck2=u_store_low.u_macro +stuck2_word=1 +stuck3=u_store_high.u_macro +stuck3_word=77"
+      "+test=bist +lane=2 +stuck1=u_sram.u_macro +stuck1_word=63 +stuck2=u_store_low.u_macro +stuck2_word=1 +stuck3=u_store_high.u_macro +stuck3_word=77",
+      "+test=bist +lane=6 +coupling1=0:41:40:rise1 +coupling2=1:99:100:fall0 +coupling3=2:126:127:rise1"
     ]
   },
   "spec": "doc/plan.rst",

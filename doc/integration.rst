@@ -190,9 +190,9 @@ Each lane has a March C- engine for its index buffer and both queue halves, and 
 the same ``clk`` cycle. The run is started and read through the TAP with ``clk`` at speed, ``rst_n`` high,
 ``test_mode`` and ``scan_en`` low, and the unit idle, which means no operation accepted and not completed and
 every buffer empty. Each engine runs the elements up(w0), up(r0,w1), up(r1,w0), down(r0,w1), down(r1,w0) and
-down(r0) of 129 cycles each, first with all-zero and all-one words and then with ``0x5555...`` and
-``0xAAAA...``, so the March takes 2 x 6 x 129 = 1,548 cycles. The index buffer follows the queue's addresses
-and sits out the upper 64. While BIST owns the macros, the datapath is held in reset and ``op_ready`` and
+down(r0), first with all-zero and all-one words and then with ``0x5555...`` and ``0xAAAA...``. Each address
+takes a read cycle and then a write cycle, so an element takes 256 cycles and the March 2 x 6 x 256 = 3,072
+cycles. The index buffer follows the queue's addresses and sits out the upper 64. While BIST owns the macros, the datapath is held in reset and ``op_ready`` and
 ``vrf_ready`` stay low.
 
 The TAP follows IEEE 1149.1 with a 4-bit instruction register and no boundary register. Capture-IR loads
@@ -295,7 +295,7 @@ RTL differ from those above. Every scan ends in Run-Test/Idle, and ``tck`` runs 
 
 The whole program takes 1,707 ``tck`` cycles, 68.3 us at 25 MHz. The ``RUNTEST`` counts ``tck`` and asks
 for at least 45.45 us, the time of 50,000 ``clk`` cycles at 1.1 GHz. Its 1,137 cycles last 45.48 us, or
-50,033 ``clk`` cycles. The wait is the specification's limit for BIST over all 24 macros, about 32 times the
+50,033 ``clk`` cycles. The wait is the specification's limit for BIST over all 24 macros, about 16 times the
 run, so a status read that shows every macro done also shows the limit met. The time in ``SEC`` holds the
 wait for a tester that runs ``tck`` at another rate.
 
@@ -307,7 +307,8 @@ reset aborted it.
 The diagnosis scans shift in the number of the next macro and capture the one selected by the scan before,
 so 25 scans read all 24 macros. The first scan captures the selection that ``trst_n`` left, and the SVF
 file does not compare it. A failing macro has its fail bit set and gives the address of the first read that
-differed, in March order. A stuck bit fails at the first read of its word, so its address is the word.
+differed, in March order. A stuck bit fails at the first read of its word, and a coupling fault at the first
+read of the word that it disturbs, so the address is that word.
 Because a macro without a failure also reads address 0, only the fail bit tells a failure at address 0
 from a pass.
 The failing bit within the word is not recorded, and the index buffer's address has bit 11 clear.
@@ -329,7 +330,7 @@ functional models from the typical Liberty files, without timing.
    ``make bist-svf-rtl``, RTL, ``0x0000000FFFFFF``, "macro ``m`` reads ``m``, address 0", "pass, 24 of 24 macros"
 
 In the RTL replay, ``op_ready`` falls 5 ``clk`` cycles after the falling ``tck`` edge in Update-DR with the
-start level set, and rises again 1,572 cycles after that edge, when BIST has released the macros and the
+start level set, and rises again 3,096 cycles after that edge, when BIST has released the macros and the
 datapath has left reset. The fall takes 4 cycles in the top testbench, whose ``tck`` edge meets ``clk`` at
 another phase. The replay on the final netlists has not been run on this RTL. The expected mismatches of the
 faulty run come from the same script (``scripts/bist_svf.py expect``), which also gives the plusargs that

@@ -260,7 +260,8 @@ for 2.
   decides. A start is taken only with the datapath idle (STATUS.idle and every buffer empty). Otherwise,
   and for a start while a run is active, it is refused and bit 48 is set until the next start that is taken.
 - A start that is taken clears the done, fail and address bits and sets bit 49 and STATUS bit 1. All 24
-  macros are done 1,557 ``clk`` cycles after the lanes start (unit simulation), and bit 49 then clears.
+  macros are done about 3,100 ``clk`` cycles after the start request, and bit 49 then clears. The top
+  testbench measures 3,095 cycles from the falling ``tck`` edge in Update-DR to ``op_ready`` rising.
 - A macro passes when its done bit is 1 and its fail bit 0. MBIST_DIAG gives the first failing address of
   a failing macro, and 0 for a passing one.
 - ``rst_n`` or ``trst_n`` during a run aborts it. Bit 49 clears, and the done bits of the aborted run are

@@ -389,10 +389,11 @@ Memory BIST
 Every macro is tested by March C- (10N) at speed with two data backgrounds (zeros and ones, then
 alternating bits). The lane's engine runs its three macros in parallel on one address sequence of 128,
 which the index buffer follows up to address 63. The two queue halves share addresses and data but compare
-separately. Reads and writes use the macros' separate ports in the same cycle, step ``s`` reading address
-``s`` and writing ``s - 1``, so a March element takes one cycle an address. Six elements over 128
-addresses with two backgrounds come to 1,536 cycles. The unit simulation measured 1,557 cycles from
-``bist_start`` until all 24 macros were done, against 50,000 allowed.
+separately. Each address takes a read cycle and then a write cycle, so its operations act before the next
+address is read, as March C- orders them. A read of the next address in the same cycle as a write would
+sample that word before the write acts and miss a coupling fault from the written word. Six elements over
+128 addresses at two cycles each, with two backgrounds, come to 3,072 cycles. The top testbench measured
+3,081 cycles from ``bist_start`` until all 24 macros were done, against 50,000 allowed.
 
 Macro ownership is a ``clk`` flop in ``vagu_mbist_ctrl``:
 

@@ -13,7 +13,7 @@ module vagu_lane_mbist (
     output reg         q_ren,
     output reg         q_wen,
     output reg  [6:0]  q_raddr,
-    output reg  [6:0]  q_waddr,
+    output wire [6:0]  q_waddr,
     output reg  [63:0] q_wdata,
     input  wire [63:0] q_rdata_low,
     input  wire [63:0] q_rdata_high,
@@ -30,8 +30,7 @@ module vagu_lane_mbist (
     reg       background;
     reg [2:0] element;
     reg [6:0] position;
-    reg       first_step;
-    reg       tail_step;
+    reg       write_step;
 
     wire element_up;
     wire element_reads;
@@ -49,52 +48,48 @@ module vagu_lane_mbist (
     assign element_read_value  = (element == 3'd2) | (element == 3'd4);
     assign element_write_value = (element == 3'd1) | (element == 3'd3);
     assign position_at_end     = element_up ? (position == LAST_ADDRESS) : (position == 7'd0);
-    assign final_step          = running & tail_step & background & (element == LAST_ELEMENT);
+    assign final_step          = running & write_step & background & position_at_end & (element == LAST_ELEMENT);
 
     // ADDRESS SEQUENCE
-    // Every element takes 129 steps. Step s reads address s and writes address s-1, so a read and
-    // a write never meet on one address, and the extra tail step holds the element's last write.
+    // Each address takes a read step and then a write step, so its operations come before the next
+    // address's read, as March C- orders them. Reading the next address in the write step would sample
+    // it before the write acts and hide a coupling fault from the written word.
     always @(posedge clk) begin
         if (rst) begin
             running    <= 1'b0;
             background <= 1'b0;
             element    <= 3'd0;
             position   <= 7'd0;
-            first_step <= 1'b1;
-            tail_step  <= 1'b0;
+            write_step <= 1'b0;
         end else if (start) begin
             running    <= 1'b1;
             background <= 1'b0;
             element    <= 3'd0;
             position   <= 7'd0;
-            first_step <= 1'b1;
-            tail_step  <= 1'b0;
+            write_step <= 1'b0;
         end else if (running) begin
-            if (tail_step) begin
-                tail_step  <= 1'b0;
-                first_step <= 1'b1;
-                if (element == LAST_ELEMENT) begin
-                    element  <= 3'd0;
-                    position <= 7'd0;
-                    if (background)
-                        running <= 1'b0;
-                    else
-                        background <= 1'b1;
-                end else begin
-                    element <= element + 3'd1;
-                    if (element < 3'd2)
+            write_step <= ~write_step;
+            if (write_step) begin
+                if (position_at_end) begin
+                    if (element == LAST_ELEMENT) begin
+                        element  <= 3'd0;
                         position <= 7'd0;
-                    else
-                        position <= LAST_ADDRESS;
-                end
-            end else begin
-                first_step <= 1'b0;
-                if (position_at_end)
-                    tail_step <= 1'b1;
-                else if (element_up)
+                        if (background)
+                            running <= 1'b0;
+                        else
+                            background <= 1'b1;
+                    end else begin
+                        element <= element + 3'd1;
+                        if (element < 3'd2)
+                            position <= 7'd0;
+                        else
+                            position <= LAST_ADDRESS;
+                    end
+                end else if (element_up) begin
                     position <= position + 7'd1;
-                else
+                end else begin
                     position <= position - 7'd1;
+                end
             end
         end
     end
@@ -107,16 +102,18 @@ module vagu_lane_mbist (
             q_ren <= 1'b0;
             q_wen <= 1'b0;
         end else begin
-            q_ren <= running & ~tail_step & element_reads;
-            q_wen <= running & ~first_step & element_writes;
+            q_ren <= running & ~write_step & element_reads;
+            q_wen <= running & write_step & element_writes;
         end
     end
 
     always @(posedge clk) begin
         q_raddr <= position;
-        q_waddr <= q_raddr;
         q_wdata <= {32{element_write_value, element_write_value ^ background}};
     end
+
+    // one address for both ports
+    assign q_waddr = q_raddr;
 
     // INDEX BUFFER ACCESS
     // The index buffer follows the queue's address sequence and sits out the upper 64 addresses.
