@@ -11,6 +11,16 @@ create_clock -name tck -period 40000 [get_ports tck]
 set_clock_uncertainty -setup 27 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
+# PHASE BETWEEN CLK AND ACLK
+# The two pins come from one generator, and chip integration may leave up to 20 ps of phase error
+# between them either way. The paths between the two clocks get it on top of their own uncertainty,
+# so that layout repairs and sign-off times them for aclk early and late.
+set pin_phase_error 20
+set_clock_uncertainty -setup [expr {27 + $pin_phase_error}] -from [get_clocks clk] -to [get_clocks aclk]
+set_clock_uncertainty -setup [expr {27 + $pin_phase_error}] -from [get_clocks aclk] -to [get_clocks clk]
+set_clock_uncertainty -hold [expr {8 + $pin_phase_error}] -from [get_clocks clk] -to [get_clocks aclk]
+set_clock_uncertainty -hold [expr {8 + $pin_phase_error}] -from [get_clocks aclk] -to [get_clocks clk]
+
 # CASE ANALYSIS
 # scan muxes on their data inputs
 set_case_analysis 0 [get_ports scan_en]
