@@ -183,6 +183,9 @@ measure-flat-timing-bad: $(call measure_flat_files,$(MEASURE_MODES))
 	@$(call must_fail,flat_timing,python3 scripts/measure_flat_timing.py --flat $(MEASURE)/flat \
 		--level vagu_lane=$(MEASURE_LANE_SIGNOFF)/report.json --level vagu=$(MEASURE_TOP_SIGNOFF)/report.json, \
 		tests/cases/measure_flat_timing_tight.toml,func slow setup slack)
+	@$(call must_fail,phase_error,python3 scripts/measure_flat_timing.py --flat $(MEASURE)/flat \
+		--level vagu_lane=$(MEASURE_LANE_SIGNOFF)/report.json --level vagu=$(MEASURE_TOP_SIGNOFF)/report.json, \
+		tests/cases/measure_flat_timing_tight.toml,aclk late by .* under 500 ps)
 
 measure-ir-bad:
 	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(MEASURE_SHIFT_lane)/power.txt || true

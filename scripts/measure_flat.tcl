@@ -82,6 +82,20 @@ puts $file [format "setup_ps %.1f" $setup]
 puts $file [format "setup_total_ps %.1f" $setup_total]
 puts $file [format "hold_ps %.1f" $hold]
 puts $file [format "hold_total_ps %.1f" $hold_total]
+
+# CLK AND ACLK
+# Worst slack of the paths between the two clocks, each way, from which the allowed phase error between
+# their pins follows. A direction with no path is written as none.
+foreach {from to} {clk aclk aclk clk} {
+    foreach {check delay} {setup max hold min} {
+        set ends [find_timing_paths -from [get_clocks $from] -to [get_clocks $to] -path_delay $delay -group_path_count 1]
+        if {[llength $ends]} {
+            puts $file [format "crossing_%s_%s_%s_ps %.1f" $check $from $to [sta::time_sta_ui [get_property [lindex $ends 0] slack]]]
+        } else {
+            puts $file "crossing_${check}_${from}_${to}_ps none"
+        }
+    }
+}
 close $file
 
 with_output_to_variable text { report_checks -path_delay max -group_path_count 10 -format end }

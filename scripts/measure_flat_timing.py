@@ -49,6 +49,59 @@ def worst_paths(folder):
             if kind in worst]
 
 
+# The phase error that each mode's constraints give the paths between clk and aclk.
+def constrained_phase_error(mode):
+    path = "constraints/vagu/%s.sdc" % mode
+    found = re.search(r"^set pin_phase_error (\d+(?:\.\d+)?)\s*$", open(path).read(), re.MULTILINE)
+    if not found:
+        raise common.Failure("%s sets no pin_phase_error" % path)
+    return float(found.group(1))
+
+
+# aclk late at its pin takes from the setup of aclk to clk and the hold of clk to aclk, and aclk early from
+# the other two. Each bound is the constrained phase error plus the worst of its two slacks.
+def phase_error(arguments, limits, report):
+    bounds = {"late": (("setup", "aclk", "clk"), ("hold", "clk", "aclk")),
+              "early": (("hold", "aclk", "clk"), ("setup", "clk", "aclk"))}
+    allowed = {}
+    report.add("")
+    report.add("Phase error allowed between the clk and aclk pins (constrained error plus the worst slack). Limit: %.0f ps." %
+               limits["phase_error_ps"])
+    report.add("")
+    report.add("mode     corner  late ps  early ps")
+    for mode in limits["modes"]:
+        constrained = constrained_phase_error(mode)
+        for corner in limits["corners"]:
+            path = os.path.join(arguments.flat, "%s_%s" % (mode, corner), "slack.txt")
+            if not os.path.exists(path):
+                continue
+            session = common.read_pairs(path)
+            line = "%-8s %-6s" % (mode, corner)
+            for side, checks in bounds.items():
+                slacks = []
+                for check, start, end in checks:
+                    key = "crossing_%s_%s_%s_ps" % (check, start, end)
+                    if session.get(key) == "none":
+                        continue
+                    slacks.append(common.number(session, key, path))
+                if not slacks:
+                    line += "  %7s" % "-"
+                    continue
+                bound = constrained + min(slacks)
+                line += "  %7.1f" % bound
+                if side not in allowed or bound < allowed[side][0]:
+                    allowed[side] = (bound, mode, corner)
+            report.add(line)
+    for side in ("late", "early"):
+        if side not in allowed:
+            report.miss("no path between clk and aclk bounds aclk %s" % side)
+        elif allowed[side][0] < limits["phase_error_ps"]:
+            report.miss("aclk %s by %.1f ps at most (%s %s), under %.0f ps" % (side, *allowed[side], limits["phase_error_ps"]))
+    report.add("")
+    report.add("aclk may lag clk by %s and lead it by %s" % tuple(
+        "%.1f ps (%s %s)" % allowed[side] if side in allowed else "-" for side in ("late", "early")))
+
+
 def measure(arguments):
     limits = common.load_limits(arguments.limits)["flat_timing"]
     report = common.Report("flat-timing", arguments.report, "Flat timing of the top with its eight lanes")
@@ -101,6 +154,7 @@ def measure(arguments):
                     worst[check] = (flat, mode, corner)
                 if flat < limits["%s_ps" % check]:
                     report.miss("%s %s %s slack %.1f ps" % (mode, corner, check, flat))
+    phase_error(arguments, limits, report)
     report.add("")
     report.add("Worst paths:")
     for mode in limits["modes"]:
