@@ -42,6 +42,16 @@ if {$core_height < $least_height} {
 }
 set core_height [expr {ceil($core_height / $row_height) * $row_height}]
 set core_width [expr {ceil($core_area / $core_height / $site_width) * $site_width}]
+puts [format "netlist core at %.0f%%: %.2f x %.2f um" [expr {100 * $utilization}] $core_width $core_height]
+
+# frozen outline
+lassign $frozen_core core_width core_height
+set frozen_utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
+if {abs($frozen_utilization - $utilization) > $utilization_band} {
+    fail [format "the netlist fills %.1f%% of the frozen core, outside %.0f%% +/- %.0f%%" \
+        [expr {100 * $frozen_utilization}] [expr {100 * $utilization}] [expr {100 * $utilization_band}]]
+}
+puts [format "frozen core %.3f x %.3f um at %.2f%% utilization" $core_width $core_height [expr {100 * $frozen_utilization}]]
 
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]

@@ -5,6 +5,10 @@ set design vagu_lane
 set utilization 0.54
 set utilization_band 0.03
 set aspect 1.25
+
+# The core was sized at the utilization above when the RTL was frozen, and the top's floorplan is built
+# around that outline. A later netlist keeps it while its own utilization stays inside the band.
+set frozen_core {80.622 72.630}
 set core_margin 2.16
 set site asap7sc7p5t
 set macro_halo 2.16
