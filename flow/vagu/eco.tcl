@@ -15,7 +15,9 @@ report_corners $reports/before_eco.txt
 # VIOLATIONS
 # A repair starts on any miss, or on a hold end that extraction puts under the hold margin of the clock tree
 # and route stages (one scan end came out of detailed routing at +1.3 ps), and then keeps that margin.
+# Setup keeps a margin as well, because sign-off's slack has come out up to 6 ps from this extraction's.
 set hold_margin 5
+set setup_margin 10
 set setup_worst [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold_worst [sta::time_sta_ui [sta::worst_slack_cmd min]]
 with_output_to_variable electrical { report_check_types -max_slew -max_capacitance -max_fanout -violators }
@@ -23,7 +25,7 @@ set electrical_count [regexp -all -line {\(VIOLATED\)} $electrical]
 puts [format "before the ECO: setup %.1f ps, hold %.1f ps, %d slew, capacitance or fanout violations" \
     $setup_worst $hold_worst $electrical_count]
 
-if {$setup_worst >= 0 && $hold_worst >= $hold_margin && $electrical_count == 0} {
+if {$setup_worst >= $setup_margin && $hold_worst >= $hold_margin && $electrical_count == 0} {
     puts "nothing to mend: the routed database is the final one"
     save_stage final
     write_verilog $reports/final.v
@@ -69,7 +71,7 @@ global_route -start_incremental
 if {$electrical_count > 0} {
     repair_design
 }
-repair_timing -setup
+repair_timing -setup -setup_margin $setup_margin
 repair_hold $hold_margin
 
 # PLACEMENT OF NEW AND RESIZED CELLS
