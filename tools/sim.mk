@@ -39,8 +39,8 @@ sim-vagu sim-vagu_lane: sim-%:
 
 # TOP SYNTHESIZED NETLIST IN THE SIMULATOR
 # Every top bench run on the top's synthesized netlist (build/vagu/synth/synth.v) with the lanes' RTL, in
-# Poppy, four-state from X with seed 1. It stands in for sign-off's gate simulation of that netlist, whose
-# Verilator runs hang on a race (see the README). The kit ships cell models for RVT only; the same
+# Poppy, four-state from X with seed 1, beside sign-off's two-state gate simulation of the same netlist.
+# The kit ships cell models for RVT only; the same
 # functions serve the LVT and SLVT cells, so the models are written again under those names in the build
 # folder, never into the repository.
 SIM_KIT_CELLS := $(addprefix $(FLOW_HOME)/platforms/asap7/verilog/stdcell/,asap7sc7p5t_SEQ_RVT_TT_220101.v \
