@@ -19,15 +19,15 @@ vagu,wire_length_um,927390
 vagu_lane,bench_cycles,2935
 vagu_lane,bench_stream_end_ns,2782.9
 vagu_lane,bench_stream_start_ns,114.989
-vagu_lane,cell_area_um2,2644.87
+vagu_lane,cell_area_um2,2613.98
 vagu_lane,core_area_um2,5855.58
 vagu_lane,die_area_um2,6536.29
 vagu_lane,excepted_endpoints,0
 vagu_lane,exceptions,8
-vagu_lane,hold_slack_ns,0.008272
+vagu_lane,hold_slack_ns,0.005094
 vagu_lane,period_ns,0.909
-vagu_lane,power_mw,27.8703
-vagu_lane,setup_slack_ns,0.13732
-vagu_lane,synth_cells,11274
-vagu_lane,timed_endpoints,37212
-vagu_lane,wire_length_um,86659.8
+vagu_lane,power_mw,27.8042
+vagu_lane,setup_slack_ns,0.167581
+vagu_lane,synth_cells,11251
+vagu_lane,timed_endpoints,37148
+vagu_lane,wire_length_um,83765.1
