@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 import argparse
 import collections
+import re
 import sys
 
 import scan_chains
@@ -8,10 +9,13 @@ import scan_chains
 BALANCE_LIMIT = 0.05
 SLVT_LIMIT = 0.28
 
+# Spare flops have their clocks tied low and stay off the chains.
+SPARE_FLOP = re.compile(r"^\\?spare_c\d+_flop_\d+$")
+
 
 def count_cells(design):
     counts = collections.Counter()
-    for _, master in design.leaf_cells():
+    for name, master in design.leaf_cells():
         match = scan_chains.KIT_CELL.search(master)
         if match is None:
             counts["macro"] += 1
@@ -19,7 +23,9 @@ def count_cells(design):
             counts["physical"] += 1
         else:
             counts[match.group(1)] += 1
-            if scan_chains.SCAN_FLOP.match(master):
+            if scan_chains.SCAN_FLOP.match(master) and SPARE_FLOP.match(name[-1].strip()):
+                counts["spare flop"] += 1
+            elif scan_chains.SCAN_FLOP.match(master):
                 counts["scan flop"] += 1
             elif master.startswith("DFF"):
                 counts["plain flop"] += 1
@@ -69,6 +75,7 @@ def main():
     lines.append("  SLVT                 %7d  %5.1f%%  limit %.0f%%" % (counts["SL"], 100 * slvt, 100 * SLVT_LIMIT))
     lines.append("  macros               %7d" % counts["macro"])
     lines.append("  scan flops           %7d  on chains %d, on none %d" % (counts["scan flop"], chained, unchained))
+    lines.append("  spare flops          %7d  off the chains" % counts["spare flop"])
     lines.append("  flops without scan   %7d" % counts["plain flop"])
     lines.append("  latches              %7d  on chains %d" % (counts["latch"], latches))
     lines.append("")
