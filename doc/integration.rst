@@ -17,6 +17,11 @@ Clocks
 - ``aclk`` comes from the core's clock generator as ``clk`` divided by two, with its rising edges on every
   other rising edge of ``clk``. The block times every AXI4-Lite port against ``aclk`` and the crossing into
   ``clk`` as synchronous, so the generator must keep this phase in functional, capture and BIST modes.
+- The ``aclk`` pin may lag the ``clk`` pin by at most 40 ps and lead it by at most 45 ps. These are the
+  20 ps of phase error that every mode's constraints add to the uncertainty between the two clocks, plus
+  the worst slack of the paths between them at SS and FF (release 1.2's layout, ``make
+  measure-flat-timing``: 40.2 and 45.5 ps, both at FF). The handed-off SDC files carry the 20 ps as
+  ``set_clock_uncertainty`` between ``clk`` and ``aclk``, so a chip-level run checks its own phase error.
 - While ``scan_en`` is high the generator must pass the shift clock on ``aclk`` undivided, because chains
   mix ``clk`` and ``aclk`` flops and a divided ``aclk`` would shift at half the rate. The shift constraints
   declare ``aclk`` as ``clk`` divided by one. In capture it divides again with the same phase.

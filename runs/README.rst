@@ -255,3 +255,33 @@ The benches, coverage and mutants of both levels are recorded in ``function.rst`
 
 ``signoff.csv`` holds the main figures that run H recorded for the command's ``record`` check (run G's
 for release 1.1, run E's until release 1.0). Release run 1.1 compared its figures with run G's and stayed within 2%.
+   * - release 1.2, first lane layout (core sized from the netlist)
+     - lane
+     - detailed route, stopped after five rounds
+     - 
+     - 
+     - 
+     - none
+     - 514 (router), 489 on M4 at the queue halves' pins
+     - 2,614
+     - ``vagu_release12.rst`` (frozen core kept from then on)
+   * - release 1.2, ``--record`` then ``--release``
+     - lane
+     - GDS, whole sign-off runs, SIGNOFF PASS (release, record 17 of 17)
+     - +167.6
+     - 0
+     - +5.1
+     - none
+     - 0 (router), DRC pass in the command's draw
+     - 2,614
+     - ``vagu_release12.rst``
+   * - release 1.2, figure checks with ``--record``, whole release run unfinished
+     - top
+     - GDS, 14 checks passed; release run passed 21 checks (drc, lvs, gatesim among them) and had not ended
+     - +12.2
+     - 0
+     - +5.1
+     - none
+     - 0 (router), DRC pass in the release run's draw
+     - 11,297
+     - ``vagu_release12.rst`` (flat +21.2 and +3.0 ps; phase error 40.2 late, 45.5 early)

@@ -46,14 +46,14 @@ Results
      - 29 of 30
      - 19 of 20
    * - ``vagu_lane``
-     - 11 pass
+     - 12 pass
      - 100%
      - 100%
-     - 30 of 30
+     - 29 of 30
      - 20 of 20
 
 Figures of the top bench: ``stream_elements_per_cycle`` 8.000, ``issue_to_queue_cycles`` 12,
-``mbist_cycles`` 1,549, and 8.000 elements a cycle for length-8 operations back to back.
+``mbist_cycles`` 3,095, and 8.000 elements a cycle for length-8 operations back to back.
 
 Mutants
 -------

@@ -90,7 +90,7 @@ foreach {from to} {clk aclk aclk clk} {
     foreach {check delay} {setup max hold min} {
         set ends [find_timing_paths -from [get_clocks $from] -to [get_clocks $to] -path_delay $delay -group_path_count 1]
         if {[llength $ends]} {
-            puts $file [format "crossing_%s_%s_%s_ps %.1f" $check $from $to [sta::time_sta_ui [get_property [lindex $ends 0] slack]]]
+            puts $file [format "crossing_%s_%s_%s_ps %.1f" $check $from $to [get_property [lindex $ends 0] slack]]
         } else {
             puts $file "crossing_${check}_${from}_${to}_ps none"
         }
