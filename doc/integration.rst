@@ -11,8 +11,8 @@ Clocks
 
 - ``clk`` arrives at the southwest corner from the core's clock spine, and ``aclk`` beside it. The block's
   insertion from the ``clk`` pin to its registers, lanes included, is at most 590 ps. The project's flat
-  measurement gives 533.0 ps at SS for the latest register and 34.0 ps of skew over every ``clk`` register
-  of both levels on the layout of release run 1.1 (``make measure-clock``; 521.0 and 46.4 ps in release run F). The Liberty views carry the
+  measurement gives 494.5 ps at SS for the latest register and 45.9 ps of skew over every ``clk`` register
+  of both levels on the layout of release 1.2 (``make measure-clock``). The Liberty views carry the
   insertion as the timer finds it (section Timing models), and the core balances its side to it.
 - ``aclk`` comes from the core's clock generator as ``clk`` divided by two, with its rising edges on every
   other rising edge of ``clk``. The block times every AXI4-Lite port against ``aclk`` and the crossing into
@@ -74,9 +74,9 @@ at least 16 um whose cuts land on the M9 straps of its own rail beneath it; the 
 analysis assumes are listed in ``signoff/vagu.bumps.toml``. M9 and M8 carry alternating VDD and VSS straps
 of 2 um, 1 um apart, over the whole block, and the top routes to M7.
 The static drop limit of 3% at 1.25 times the heavier load is shared as 1.8% at the top and 0.6% in each
-lane at 1.0 times. In release run F a lane draws 27.9 mW on the indexed gather stream and drops 0.49% on
-VDD and 0.52% on VSS, and the whole block draws 245.8 mW on its workload at the typical corner, while its
-top drops 1.37% on VDD and 1.23% on VSS from the bumps (``runs/vagu_release.rst``).
+lane at 1.0 times. In the sign-off runs of release 1.2 a lane draws 27.8 mW and drops 0.49% on VDD and
+0.52% on VSS, and the whole block draws 245.4 mW on its workload at the typical corner, while its top
+drops 1.33% on VDD and 1.07% on VSS from the bumps (``runs/vagu_release12_signoff.txt``).
 
 Duties of the neighbours
 ------------------------

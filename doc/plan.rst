@@ -800,6 +800,10 @@ both levels, 1.25 times (run F)         2.37%                         3%      ``
 top, 245.7 mW (release run 1.1)         1.46% (worse rail)            1.8%    ``runs/vagu_release11_signoff.txt``
 top, 1.25 times (release run 1.1)       1.82%                         2.25%   ``make measure-ir``
 both levels, 1.25 times (rel. run 1.1)  2.48%                         3%      ``make measure-ir``
+lane, 27.8 mW (release 1.2)             0.49% VDD, 0.52% VSS          0.6%    ``runs/vagu_release12_signoff.txt``
+top, 245.4 mW (release 1.2)             1.33% VDD, 1.07% VSS          1.8%    ``runs/vagu_release12_signoff.txt``
+top, 1.25 times (release 1.2)           1.66%                         2.25%   ``make measure-ir``
+both levels, 1.25 times (release 1.2)   2.31%                         3%      ``make measure-ir``
 ======================================  ============================  ======  ===========================
 
 Both lane peaks sit at the index buffer and at the register files' clock buffer beside it, whose current

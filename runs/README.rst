@@ -250,11 +250,6 @@ without its macros or lanes.
      - 0 (router), DRC pass (run H and seeds 1 and 2: 436 of 1,152 windows)
      - 11,340
      - ``vagu_spares.rst``, ``vagu_spares_signoff.txt`` (36 clusters, 540 spares; flat +30.8 and +4.9 ps; IR 2.29% at 1.25x)
-
-The benches, coverage and mutants of both levels are recorded in ``function.rst``.
-
-``signoff.csv`` holds the main figures that run H recorded for the command's ``record`` check (run G's
-for release 1.1, run E's until release 1.0). Release run 1.1 compared its figures with run G's and stayed within 2%.
    * - release 1.2, first lane layout (core sized from the netlist)
      - lane
      - detailed route, stopped after five rounds
@@ -272,16 +267,22 @@ for release 1.1, run E's until release 1.0). Release run 1.1 compared its figure
      - 0
      - +5.1
      - none
-     - 0 (router), DRC pass in the command's draw
+     - 0 (router), DRC pass (the runs' draw and seeds 1 and 2: 55 of 72 windows)
      - 2,614
      - ``vagu_release12.rst``
-   * - release 1.2, figure checks with ``--record``, whole release run unfinished
+   * - release 1.2, figure checks with ``--record``, then ``--release``
      - top
-     - GDS, 14 checks passed; release run passed 21 checks (drc, lvs, gatesim among them) and had not ended
+     - GDS, figure checks passed; release run SIGNOFF PASS (30 checks, record 19 of 19)
      - +12.2
      - 0
      - +5.1
      - none
-     - 0 (router), DRC pass in the release run's draw
+     - 0 (router), DRC pass (release run and seed 1: at least 345 of 1,152 windows)
      - 11,297
-     - ``vagu_release12.rst`` (flat +21.2 and +3.0 ps; phase error 40.2 late, 45.5 early)
+     - ``vagu_release12.rst``, ``vagu_release12_signoff.txt`` (flat +23.5 and +1.2 ps; phase error 40.2 late, 45.5 early; IR 2.31% at 1.25x)
+
+The benches, coverage and mutants of both levels are recorded in ``function.rst``.
+
+``signoff.csv`` holds the main figures that release 1.2's ``--record`` runs wrote for the command's ``record``
+check (run H's before, run G's for release 1.1, run E's until release 1.0). The release runs of 1.2 compared
+their figures with them and stayed within 2%.

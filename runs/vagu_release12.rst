@@ -95,7 +95,7 @@ well as its 5 ps of hold: the final database read +13.4 ps and +6.0 ps in the fl
      - +12.2 ps, +5.1 ps
    * - flat, every mode
      - 
-     - setup +21.2 ps (func SS), hold +3.0 ps (func FF)
+     - setup +23.5 ps (func SS), hold +1.2 ps (func FF)
    * - cells synthesized
      - 11,251
      - 35,343
@@ -120,17 +120,23 @@ Sign-off
 - Top: a run of the figure checks with ``--record`` (size, bench, placement, routing, power, parasitics,
   corners, slack, clocks, electrical, sdc, exceptions, constrained, goals) passed every check it ran and
   wrote the top's rows (205 min). The release and record flags cannot be given to one run. The top's whole
-  release run (``make signoff-top``) then passed lock, size, design, structure, bench, coverage, equiv,
-  rtl, gatesim (24 of 24, the synthesized netlist included), mutants, placement, grid, drc, lvs, macros,
-  crossings, parasitics, electrical, slack, corners and power. It had not ended when the work stopped, so
-  its verdict, and with it the top's sign-off of release 1.2, is missing.
+  release run (``make signoff-top``) then gave SIGNOFF PASS: 30 checks, gatesim 24 of 24 with the
+  synthesized netlist, record 19 of 19 within 2%, setup +12.2 ps and hold +5.1 ps, IR 1.33% on VDD and
+  1.07% on VSS, 245.4 mW, in 261 minutes (``vagu_release12_signoff.txt``).
+- Further DRC draws: the lane with seeds 1 and 2 (with the runs' own draw, 55 of its 72 windows) and the
+  top with seed 1 (with the release run's draw, at least 345 of its 1,152 windows) passed.
 - The project's checks on the final netlists: ``scan-shift-lane``, ``scan-shift-top`` (64 chains of 788
   to 790 flops), ``netlist-report-lane`` (after spare flops were counted apart: it had failed on the 18
   spare flops, off the chains by design), ``netlist-report-top``, ``xcheck-lane``, ``xcheck-top``,
   ``bist-netlist``, ``make handoff`` (39 files, ``vagu_release12_manifest.tsv``), ``check-handoff-sdc`` and
   ``prove-crossbar-marker`` passed. ``check-model-top`` failed: the top's model gives ``vrf_valid[0]``
   a setup 25.41 ps tighter than the full top at SS, over its 25.0 ps tolerance (pessimistic, listed in
-  ``signoff/pending``). ``make measure-flat-timing`` passed. ``measure-ir``, ``measure-clock``,
-  ``measure-floorplan``, ``measure-hold`` and ``measure-spares`` were not run on this layout.
+  ``signoff/pending``). Every ``make measure`` part passed after the release runs: flat timing setup
+  +23.5 ps (SS) and hold +1.2 ps (FF) in every mode; clock insertion 494.5 ps and skew 45.9 ps at SS; IR
+  2.31% over both levels at 1.25 times the heavier load; SLVT 5.0% in the lane and 15.8% at the top, lane
+  utilization 53.9%, widest channel 11.970 um; hold cells 1,150 at the top and 997 a lane; spares 555 in
+  37 clusters at the top (46.9 um at most from logic) and 135 in 9 in the lane (18.9 um). An earlier set of
+  flat sessions on this layout, before the release runs, had read +21.2 and +3.0 ps; its inputs were not
+  kept, and the difference was not traced.
 - The top's gate simulation of the synthesized netlist, pending on layout H, passes on this netlist, and
   its row was removed.

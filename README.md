@@ -16,7 +16,7 @@ IEEE 1149.1 TAP. The specification is [doc/plan.rst](doc/plan.rst), the ports an
 
 ## Status
 
-**Release 1.2, not yet signed off at the top.** Release 1.2 mends five RTL defects (end markers cost a
+**Release 1.2, signed off at both levels.** Release 1.2 mends five RTL defects (end markers cost a
 bank cycle, the refill barrier after memory BIST, the TAP's update edge, the March C- order of the BIST
 engine, and the bank hash across `axi_rst_n` alone), gives chip integration a limit for the phase error
 between the `clk` and `aclk` pins, and keeps layout H's spare cells. Both levels were laid out again at
@@ -24,16 +24,16 @@ commit `1336756` ([runs/vagu_release12.rst](runs/vagu_release12.rst)).
 
 - Lane: the release run (`make signoff-lane`, `--release`) gave SIGNOFF PASS, 29 checks, after a whole run
   with `--record` that wrote its rows of `runs/signoff.csv`.
-- Top: a run of the figure checks with `--record` (size, bench, placement, routing, power, parasitics,
-  corners, slack, clocks, electrical, sdc, exceptions, constrained, goals) passed every check that it
-  ran, with setup +12.2 ps at SS and hold +5.1 ps at FF in every mode. The top's whole release run was
-  started and had passed 11 checks (gate simulation of both netlists and mutants among them) when the
-  work stopped; it did not finish, so the top of release 1.2 is not signed off.
+- Top: the release run (`make signoff-top`, `--release`) gave SIGNOFF PASS, 30 checks, record 19 of 19,
+  setup +12.2 ps at SS and hold +5.1 ps at FF in every mode (261 minutes), after a run of the figure
+  checks with `--record` that wrote its rows of `runs/signoff.csv`. Excerpts are in
+  [runs/vagu_release12_signoff.txt](runs/vagu_release12_signoff.txt).
 - The project's own checks passed on the final netlists: scan shift at both levels, netlist reports,
-  four-state reset checks, and the SVF test program replayed through the TAP (24 of 24 macros).
+  four-state reset checks, the SVF test program replayed through the TAP (24 of 24 macros) and every
+  `make measure` part; `check-model-top` failed (see Open points).
 
-Release 1.1 (commit `df56ba6`, [runs/vagu_hold.rst](runs/vagu_hold.rst)) stays the last release signed
-off at both levels, and release 1.0 (commit `e466f95`) stays rebuildable as well.
+Releases 1.1 (commit `df56ba6`, [runs/vagu_hold.rst](runs/vagu_hold.rst)) and 1.0 (commit `e466f95`)
+stay rebuildable as well.
 
 The RTL is frozen. The die outline is 472.12 x 236.25 um (111,538 um2, 2.00:1): lanes of 84.94 x 76.95 um
 sized at 54% utilization, strips derived from their wires and cells, a 44 um spine and channels of at most
@@ -42,32 +42,31 @@ RTL change needs a reason from a report, a review or a failing test, named in it
 
 ## Targets and results
 
-Targets are the specification's, at SS 0.63 V 100 C with 5% OCV (hold at FF too). Rows marked 1.2 are of
-release 1.2's layout (commit `1336756`, [runs/vagu_release12.rst](runs/vagu_release12.rst)); the others are of release
-run 1.1's layout and were not measured again on 1.2.
+Targets are the specification's, at SS 0.63 V 100 C with 5% OCV (hold at FF too). Every figure is of
+release 1.2: its layout (commit `1336756`, [runs/vagu_release12.rst](runs/vagu_release12.rst)) and its RTL's benches.
 
 | target | limit | measured | from |
 |---|---|---|---|
 | core clock, all modes | 909 ps | 1.2 lane: setup +167.6 ps SS, hold +5.1 ps FF | sign-off `slack` (release run) |
-| | | 1.2 top: setup +12.2 ps SS, hold +5.1 ps FF (84 of 84 items) | sign-off `slack` |
-| | | 1.2 flat, top and lanes: setup +21.2 ps SS, hold +3.0 ps FF, every mode | `make measure-flat-timing` |
+| | | 1.2 top: setup +12.2 ps SS, hold +5.1 ps FF (84 of 84 items) | sign-off `slack` (release run) |
+| | | 1.2 flat, top and lanes: setup +23.5 ps SS, hold +1.2 ps FF, every mode | `make measure-flat-timing` |
 | phase error between `clk` and `aclk` pins | 20 ps either way, constrained | 1.2: `aclk` late 40.2 ps, early 45.5 ps allowed | `make measure-flat-timing` |
-| AXI4-Lite 550 MHz, TCK 25 MHz, shift 100 MHz | | constrained and timed in every mode; lane shift setup +4.8 ns, top +211 ps | sign-off `slack`, `sdc` |
-| uncertainty, port budgets | 27/8 ps; 365/455/410/910 ps | held by the `sdc` check on both levels | sign-off `sdc` |
-| clock insertion, top and lanes together | 590 ps | 533.0 ps SS | `make measure-clock` |
-| clock skew, top and lanes together | 100 ps | 34.0 ps SS over all `clk` flops | `make measure-clock` |
-| SLVT share | 28% | lane 4.5%, top 16.1% | `make measure-floorplan` |
-| lane utilization | 54% | 54.0% at the floorplan, 58.6% placed and filled | `make measure-floorplan` |
-| plain top channels | 12 um | 11.970 um at the widest | `make measure-floorplan` |
-| static IR drop at 1.25x the heavier load | 3% over both levels | top 1.46% at 1.0x against its 1.8% share (1.82% at 1.25x); lane 0.52% (0.65% at 1.25x); both levels 2.48% at 1.25x | sign-off `ir`, `make measure-ir` |
+| AXI4-Lite 550 MHz, TCK 25 MHz, shift 100 MHz | | 1.2: constrained and timed in every mode; lane shift setup +4.8 ns, top +292.7 ps | sign-off `slack`, `sdc` |
+| uncertainty, port budgets | 27/8 ps; 365/455/410/910 ps | 1.2: held by the `sdc` check on both levels (release runs) | sign-off `sdc` |
+| clock insertion, top and lanes together | 590 ps | 1.2: 494.5 ps SS | `make measure-clock` |
+| clock skew, top and lanes together | 100 ps | 1.2: 45.9 ps SS over all 50,432 `clk` flops | `make measure-clock` |
+| SLVT share | 28% | 1.2: lane 5.0%, top 15.8% | `make measure-floorplan` |
+| lane utilization | 54% | 1.2: 53.9% at the floorplan (frozen core), 58.7% placed | `make measure-floorplan` |
+| plain top channels | 12 um | 1.2: 11.970 um at the widest | `make measure-floorplan` |
+| static IR drop at 1.25x the heavier load | 3% over both levels | 1.2: top 1.33% at 1.0x against its 1.8% share (1.66% at 1.25x); lane 0.52% (0.65% at 1.25x); both levels 2.31% at 1.25x | sign-off `ir`, `make measure-ir` |
 | scan chains | 64, longest within 5% | 1.2: 64 chains of 788 to 790 flops (0.25%), every flop at its predicted bit in the shift simulation | `make scan-shift-top` on the final netlists |
 | memory BIST, all 24 macros | 50,000 cycles | 1.2: 3,096 `clk` cycles from the falling `tck` edge in Update-DR to `op_ready`, all 24 pass, SVF test program replayed through the TAP on both levels' final netlists | `make bist-netlist` |
 | throughput without conflicts | 8 elements a cycle | 8.000, lowest over the `stream` run's streams of 1 to 8 lines and alternating markers | top bench `stream` (sign-off `bench`) |
 | issue to bank queue | 16 cycles | 12, largest over the same streams | top bench `stream` |
-| cells as placed, top and eight lanes (estimate) | about 176,000 | 186,511 (top 77,535, each lane 13,622), with 2,160,383 fill and decap and 17,133 taps beside them | `make measure-floorplan` |
-| lane cells, synthesized (estimate) | about 20,000 | 11,274 at `TLB_ENTRIES` = 24, the largest accepted | sign-off `size` |
-| top cells, synthesized (estimate) | about 16,000 | 35,751, mostly credit buffers; the specification's planned size is corrected to 36,000 | sign-off `size` |
-| benches, coverage, mutants | 90% lines and branches | top 99.5% / 97.0%, mutants 29 of 30 and 19 of 20; lane 100% / 100%, 29 of 30 (the queue mutant of line 102, as at the top) and 20 of 20 | sign-off `coverage`, `mutants`, [runs/function.rst](runs/function.rst) |
+| cells as placed, top and eight lanes (estimate) | about 176,000 | 1.2: 184,845 (top 76,061, each lane 13,598), with 2,157,956 fill and decap and 17,133 taps beside them | `make measure-floorplan` |
+| lane cells, synthesized (estimate) | about 20,000 | 1.2: 11,251 at `TLB_ENTRIES` = 24, the largest accepted | sign-off `record` figure `synth_cells` |
+| top cells, synthesized (estimate) | about 16,000 | 1.2: 35,343, mostly credit buffers; the specification's planned size is corrected to 36,000 | sign-off `record` figure `synth_cells` |
+| benches, coverage, mutants | 90% lines and branches | 1.2: top 99.5% / 97.0%, mutants 29 of 30 and 19 of 20; lane 100% / 100%, 29 of 30 (the queue mutant of line 102, as at the top) and 20 of 20 | sign-off `coverage`, `mutants`, [runs/function.rst](runs/function.rst) |
 
 Of the two surviving top mutants, the crossbar's is proved equal to the RTL by k-induction under the
 coalescer's handshake (`make prove-crossbar-marker`). The queue's is argued unreachable in
@@ -87,26 +86,23 @@ timing (`make check-model-top`, `make check-handoff-sdc`).
 
 ## Open points
 
-- The top's whole release run of release 1.2 did not finish (see Status), so the top of 1.2 is not signed
-  off.
 - `check-model-top` (in `signoff/pending`): the top's Liberty model is 25.41 ps pessimistic on
   `vrf_valid[0]` setup at SS, over the 25.0 ps tolerance.
-- `make measure-ir`, `measure-clock`, `measure-floorplan`, `measure-hold` and `measure-spares` were not
-  run on release 1.2's layout; their rows above are of release 1.1.
 
 These limits of the design and of its checks remain:
 
 - The register files have only a typical timing model, so every path through them, and the IR figures near
   them, are estimates.
-- Release 1.2's DRC was checked only in the command's own draw of each run (the lane's two runs and the
-  top's release run); no further seed was run on this layout.
+- Release 1.2's DRC was checked in the command's draw of each run and in seeds 1 and 2 at the lane (55 of
+  its 72 windows) and seed 1 at the top (two draws of 231 windows, at least 345 of its 1,152); the other windows were
+  not checked.
 - DRC is sampled: each sign-off run draws 231 of the top's 1,152 windows. On release 1.0's layout, run F and
   two further draws checked 434 windows with no violation. On release 1.1's layout, run G and release run 1.1
   found none in their draws; seeds 1 and 2 were not run on it, and the other windows were not checked.
 - The top's IR figures assume a 16 um pad at each bump, with cuts onto the M9 straps of its rail beneath
   it, as the integration notes require. Sign-off draws each lane's current at the centres of its supply
   pins.
-- Hold at FF has 4.8 ps at the top's own sign-off and 3.3 ps flat, against 0 ps (release 1.0: 8.6 and 6.7 ps).
+- Hold at FF has 5.1 ps at the top's own sign-off and 1.2 ps flat, against 0 ps (release 1.2).
   Hold repair pads no end beyond the 5 ps margin, and the top's port paths still carry most of its hold cells.
 - Several lane inputs (`seq_valid`, `xbar_valid`, `vrf_valid`, `tlb_rsp_valid`, credits, `cfg_flush`) pass
   the synchronous reset's AND gate before their first register, where the plan allows only a buffer; the
