@@ -1,9 +1,9 @@
 # TOLERANCE
 # A model that is looser than the full top hides a violation at the next level, so it may differ by at
 # most 2 ps that way, which covers table interpolation. A tighter model costs margin but hides nothing,
-# and it may be up to 25 ps tighter. On the signed-off layout the written model is at most 18.4 ps tighter
-# (vrf_valid[5] setup, slow corner), where its rising-input setup arc exceeds what both the layout timer
-# and the sign-off timer find on the full top.
+# and it may be up to 25 ps tighter. On release 1.2's layout the written model is up to 25.41 ps tighter
+# (vrf_valid[0] setup, slow corner), where its rising-input setup arc exceeds what the layout timer finds
+# on the full top, so this check fails there; the cause in the model writer was not found.
 set looser_limit 2.0
 set tighter_limit 25.0
 
