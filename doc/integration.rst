@@ -342,7 +342,7 @@ functional models from the typical Liberty files, without timing.
 In the RTL replay, ``op_ready`` falls 5 ``clk`` cycles after the falling ``tck`` edge in Update-DR with the
 start level set, and rises again 3,096 cycles after that edge, when BIST has released the macros and the
 datapath has left reset. The fall takes 4 cycles in the top testbench, whose ``tck`` edge meets ``clk`` at
-another phase. The replay on the final netlists has not been run on this RTL. The expected mismatches of the
+another phase. The replay on release 1.2's final netlists gives the same counts. The expected mismatches of the
 faulty run come from the same script (``scripts/bist_svf.py expect``), which also gives the plusargs that
 put the stuck bit into the register file model.
 
