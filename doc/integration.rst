@@ -342,17 +342,19 @@ functional models from the typical Liberty files, without timing.
 In the RTL replay, ``op_ready`` falls 5 ``clk`` cycles after the falling ``tck`` edge in Update-DR with the
 start level set, and rises again 3,096 cycles after that edge, when BIST has released the macros and the
 datapath has left reset. The fall takes 4 cycles in the top testbench, whose ``tck`` edge meets ``clk`` at
-another phase. The replay on release 1.2's final netlists gives the same counts. The expected mismatches of the
-faulty run come from the same script (``scripts/bist_svf.py expect``), which also gives the plusargs that
-put the stuck bit into the register file model.
+another phase. The replay on release 1.2's final netlists gives the same counts, and the two faulty replays
+on them the results in the table. The expected mismatches of the faulty run come from the same script
+(``scripts/bist_svf.py expect``), which also gives the plusargs that put the stuck bit into the register
+file model.
 
 Hand-off
 --------
 
 ``make handoff`` copies the final views of both levels into ``build/handoff`` and writes
-``build/handoff/MANIFEST.tsv``. The hand-off of release 1.0 is built from the databases of release run F. The manifest lists every file in that folder with its size and SHA-256 and
-names the commit that the files were built from, marked "with local changes" where tracked files differed
-from it. The corners are slow (SS, 0.63 V, 100 C), typical (TT, 0.70 V, 25 C) and fast (FF, 0.77 V, 0 C).
+``build/handoff/MANIFEST.tsv``. Release 1.2's hand-off is built from the databases that its release runs
+signed off. The manifest lists every file in that folder with its size and SHA-256 and names the commit
+that the files were built from, marked "with local changes" where tracked files differed from it. The
+corners are slow (SS, 0.63 V, 100 C), typical (TT, 0.70 V, 25 C) and fast (FF, 0.77 V, 0 C).
 
 .. csv-table::
    :header: view, "top, ``build/handoff/vagu``", "lane, ``build/handoff/vagu_lane``"

@@ -140,3 +140,22 @@ Sign-off
   kept, and the difference was not traced.
 - The top's gate simulation of the synthesized netlist, pending on layout H, passes on this netlist, and
   its row was removed.
+
+Rebuild and further BIST replays
+--------------------------------
+
+Both levels were built again from an empty build folder at commit ``9693bdd`` (``make gds-lane
+views-lane``, then ``make gds-top``: the top's floorplan takes the lane's abstract from a separate
+invocation, as ``make signoff`` runs them). The lane's netlist, abstract and three Liberty views and the
+top's final netlist have the SHA-256 that ``vagu_release12_manifest.tsv`` gives; the GDS files have the
+manifest's sizes and other SHA-256, as their headers hold the time of writing. On these netlists:
+
+- ``make bist-netlist``: pass, 24 of 24 macros, ``op_ready`` low 5 cycles after the falling ``tck`` edge
+  and high again after 3,096.
+- ``make bist-netlist-bad``: refused, on ``MBIST_STATUS`` bit 32 and ``MBIST_DIAG`` bits 5 and 7 of macro
+  8, the mismatches that the generator predicts; 23 of 24 macros pass.
+- ``make bist-svf-bad``: refused, on ``MBIST_STATUS`` bit 37 alone.
+- ``make bist-svf-rtl``: pass, 24 of 24 macros, 5 and 3,096 cycles.
+- ``make measure-spares``: 37 clusters, 555 spares and 74 tie cells at the top (46.9 um), 9 clusters, 135
+  spares and 18 tie cells in the lane (18.9 um); ``make spares-pictures`` wrote the specification's two
+  figures from these DEFs.
