@@ -375,7 +375,7 @@ instructions and data registers, macro numbering, the procedure above and the ex
 **Spare cells.** From release 1.2 both levels' hand-off netlists, DEF-derived views and GDS carry spare
 cells: clusters of gates and scan flops named ``spare_c<cluster>_<kind>_<n>``, each held by its own
 ``TIEHIx1`` and ``TIELOx1`` (``spare_c<cluster>_tiehi_0``, ``spare_c<cluster>_tielo_0``) on the nets
-``spare_c<cluster>_hi`` and ``spare_c<cluster>_lo`` (lane: 9 clusters, 153 cells; top: 36 clusters, 612
+``spare_c<cluster>_hi`` and ``spare_c<cluster>_lo`` (lane: 9 clusters, 153 cells; top: 37 clusters, 629
 cells; see the specification's Spare cells section). They are kept for a later change of function in metal
 only and are not to be removed, resized or moved by any later step: they drive nothing, so a tool that
 sweeps unloaded cells would take them out. Their flops' clocks are tied low and they are on no scan chain;

@@ -491,18 +491,17 @@ of the cluster's inverters, on the other makes one. Every instance is named
   are left open. The flops' clocks are tied low, so they hold no clock and stay off the clock tree.
 - **Scan.** Spare flops are on no chain: their ``SI`` and ``SE`` are tied low and ``QN`` is open. The
   floorplan check (``make check-floorplan``) counts them apart and fails if one is on a chain.
-- **Count.** At least 1% of the level's synthesized cells are spares, ties aside. On layout H (the
-  layouts of release 1.2's record run H): the lane has 9 clusters, 135 spares and 18 tie cells against
-  113 (1% of 11,274); the top has 36 clusters, 540 spares and 72 tie cells against 357 (1% of 35,646)
-  (``make measure-spares``).
+- **Count.** At least 1% of the level's synthesized cells are spares, ties aside. On release 1.2's
+  layouts: the lane has 9 clusters, 135 spares and 18 tie cells against 113 (1% of 11,251); the top has
+  37 clusters, 555 spares and 74 tie cells against 354 (1% of 35,343) (``make measure-spares``).
 - **Places.** Clusters stand among the logic that they would serve. In the lane the core is cut into
   tiles of about 28 um, and each tile with logic gets a cluster at the function cell nearest its cells'
   mean; there are no rows under the register files' keep-outs. At the top the sites are chosen so that
   every row, not only those that hold logic after placement, lies within 46 um of one, and none stands in
   the plain channels between two lanes of a row: they lie in the spine and the strips, beside the
   sequencer, coalescer, crossbar, slices, TLB arbiter, AXI4-Lite registers, TAP and BIST control. The
-  largest distance from a point of a row that holds logic to the nearest cluster is 19.4 um in the lane
-  (limit 25 um) and 47.1 um at the top (limit 50 um), on layout H's final DEFs.
+  largest distance from a point of a row that holds logic to the nearest cluster is 18.9 um in the lane
+  (limit 25 um) and 46.9 um at the top (limit 50 um), on release 1.2's final DEFs.
 - **Stage.** A layout stage (``spares``) after legalization inserts them, with every placed cell locked,
   so that only the spares move, into free sites next to their sites. The gates, ties and tie nets are
   ``dont_touch``; the flops are left free, as the tree builder stops on a flop that it may not touch, and
@@ -512,11 +511,11 @@ of the cluster's inverters, on the other makes one. Every instance is named
 .. figure:: vagu_lane_spares.svg
 
    The lane's 9 clusters (red) with 25 um around each (dashed), the rows that hold logic (blue) and the
-   register files (grey), from layout H's final DEF (``make spares-pictures``).
+   register files (grey), from release 1.2's final DEF (``make spares-pictures``).
 
 .. figure:: vagu_spares.svg
 
-   The top's 36 clusters with 50 um around each, and the eight lanes (grey), from layout H's final DEF.
+   The top's 37 clusters with 50 um around each, and the eight lanes (grey), from release 1.2's final DEF.
 
 A change that uses a spare gate cuts the inputs that it needs from the tie nets (``odb::dbITerm``
 disconnect, then connect to the new nets), takes its output to its loads, and routes only the touched

@@ -19,7 +19,7 @@ IEEE 1149.1 TAP. The specification is [doc/plan.rst](doc/plan.rst), the ports an
 **Release 1.2, signed off at both levels.** Release 1.2 mends five RTL defects (end markers cost a
 bank cycle, the refill barrier after memory BIST, the TAP's update edge, the March C- order of the BIST
 engine, and the bank hash across `axi_rst_n` alone), gives chip integration a limit for the phase error
-between the `clk` and `aclk` pins, and keeps layout H's spare cells. Both levels were laid out again at
+between the `clk` and `aclk` pins, and keeps layout H's spare-cell recipe. Both levels were laid out again at
 commit `1336756` ([runs/vagu_release12.rst](runs/vagu_release12.rst)).
 
 - Lane: the release run (`make signoff-lane`, `--release`) gave SIGNOFF PASS, 29 checks, after a whole run
