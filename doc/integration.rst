@@ -456,23 +456,33 @@ the next level, and 2 ps covers table interpolation. A tighter one only costs ma
 reach no cell (``op_data[127:121]``, ``s_axi_arprot``, ``s_axi_awprot``, ``s_axi_wdata[31:2]`` and
 ``s_axi_wstrb[3:1]``) must have no arc in the model. The reset pins are printed and left out of the verdict.
 
-The run on the final databases of release run F, with the models that ``make handoff`` wrote from them,
-passed 6,684 port checks. The largest differences by interface were:
+On release 1.2's final databases, with the models that ``make handoff`` writes from them, the comparison
+fails on one port check and passes every other: the slow model's setup at ``vrf_valid[0]`` is 25.41 ps
+tighter than the full top (464.43 against 489.84 ps), over the 25 ps bound. The largest differences by
+interface were:
 
 .. csv-table::
    :header: ports, "slow, looser (ps)", "slow, tighter (ps)", "fast, looser (ps)", "fast, tighter (ps)"
    :widths: 24, 19, 19, 19, 19
 
-   "``op_*``", 0.9, 8.5, 1.0, 3.6
-   "``vrf_*``", "1.2 (``vrf_data[375]`` hold)", 8.6, 1.1, 3.7
-   "``bank_*``", 0.4, 8.2, 0.4, "5.2 (``bank_ready[0]`` hold)"
-   "``tlb_*``", 0.0, "10.4 (``tlb_rsp_valid`` setup)", 0.0, 3.8
-   "``s_axi_*``", 0.0, 0.9, 0.0, 0.6
-   "``scan_in``, ``scan_out``", 0.3, 1.5, 0.2, 0.8
-   "``tms``, ``tdi``, ``tdo``", 0.2, 5.7, 0.4, 3.9
+   "``op_*``", 0.8, 2.6, 1.0, 2.4
+   "``vrf_*``", "1.2 (``vrf_data[217]`` hold)", "25.4 (``vrf_valid[0]`` setup)", 1.2, "10.7 (``vrf_valid[0]`` setup)"
+   "``bank_*``", 0.7, 0.8, 0.6, 0.5
+   "``tlb_*``", 0.1, "6.1 (``tlb_rsp_valid`` hold)", 0.0, 2.9
+   "``s_axi_*``", 0.1, 0.8, 0.0, 0.7
+   "``scan_in``, ``scan_out``", 0.5, 1.4, 0.5, 0.8
+   "``tms``, ``tdi``, ``tdo``", 0.0, "14.2 (``tdi`` hold)", 0.0, 7.2
 
-The tighter figures err on the safe side, and their cause was not traced. On the layout of the earlier run
-E the largest was 18.4 ps, at ``vrf_valid[5]``. The typical model was not compared.
+The model is looser by at most 1.2 ps, and the tighter figures err on the safe side. At ``vrf_valid[0]``
+the difference lies in one cell. ``make probe-model-top`` compares, in one timing session of the top, the
+timer's setup figure at a port (data delay plus setup less the capture clock latency, with no slew at the
+port or at ``clk``) with the first entry of the model that the session writes. At ``vrf_valid[0]`` the model
+exceeds the timer by 25.13 ps rising and 23.53 ps falling at SS, and by 10.71 and 10.65 ps at FF. With
+the delay of the hold buffer ``hold65162`` (``HB3xp67_ASAP7_75t_R``) on the port's worst path fixed to the
+timer's own value, the two agree within 0.07 ps at both corners: the model writer times that buffer slower
+than the timer does. At ``vrf_valid[3]`` the two agree without it. The probe's smaller differences at
+``vrf_valid[1]`` (15.94 ps) and ``vrf_valid[7]`` (4.96 ps) were not traced. The typical model was not
+compared.
 
 ``make check-model-top-bad`` adds 50 ps to every clock-to-output table of ``op_done_valid`` in a copy of the
 slow model (``tests/cases/model_late_output.tcl``). The comparison refuses it on that port alone, with the

@@ -141,8 +141,8 @@ Sign-off
 - The top's gate simulation of the synthesized netlist, pending on layout H, passes on this netlist, and
   its row was removed.
 
-Rebuild and further BIST replays
---------------------------------
+Rebuild, further BIST replays and the model probe
+-------------------------------------------------
 
 Both levels were built again from an empty build folder at commit ``9693bdd`` (``make gds-lane
 views-lane``, then ``make gds-top``: the top's floorplan takes the lane's abstract from a separate
@@ -159,3 +159,39 @@ manifest's sizes and other SHA-256, as their headers hold the time of writing. O
 - ``make measure-spares``: 37 clusters, 555 spares and 74 tie cells at the top (46.9 um), 9 clusters, 135
   spares and 18 tie cells in the lane (18.9 um); ``make spares-pictures`` wrote the specification's two
   figures from these DEFs.
+- ``make check-model-top``: fails as in the release runs, on ``vrf_valid[0]`` setup at SS alone (25.41 ps
+  tighter); the top's models and SPEF have the manifest's SHA-256.
+- ``make probe-model-top``, each on the slow corner unless named:
+
+  .. list-table::
+     :header-rows: 1
+
+     * - port, cells with the timer's delay
+       - timer, rising / falling (ps)
+       - model less timer, rising / falling (ps)
+     * - ``vrf_valid[0]``
+       - 31.29 / 18.98
+       - 25.13 / 23.53
+     * - ``vrf_valid[0]``, ``hold65162``
+       - 35.58 / 36.13
+       - 0.02 / 0.07
+     * - ``vrf_valid[0]`` at FF
+       - -51.92 / -56.36
+       - 10.71 / 10.65
+     * - ``vrf_valid[0]`` at FF, ``hold65162``
+       - -49.95 / -51.00
+       - 0.03 / 0.05
+     * - ``vrf_valid[3]``
+       - -124.52 / -125.38
+       - 0.00 / 0.00
+     * - ``vrf_valid[1]``
+       - -32.26 / -31.93
+       - 15.94 / 8.44
+     * - ``vrf_valid[7]``
+       - -43.39 / -51.06
+       - 4.96 / 5.30
+
+  With ``PROBE_CELLS=hold99999`` it stopped with ``PROBE FAIL`` (not on the port's path). Scratch sessions
+  of the same view, not kept, ruled out the router's own timing settings (with them off the model's
+  tables were the same) and the derates (without them the model still exceeded the timer by about 24 ps
+  at ``vrf_valid[0]``).

@@ -87,7 +87,8 @@ timing (`make check-model-top`, `make check-handoff-sdc`).
 ## Open points
 
 - `check-model-top` (in `signoff/pending`): the top's Liberty model is 25.41 ps pessimistic on
-  `vrf_valid[0]` setup at SS, over the 25.0 ps tolerance.
+  `vrf_valid[0]` setup at SS, over the 25.0 ps tolerance. The model writer times one hold buffer on that
+  port's path slower than the timer does (`make probe-model-top`, see the integration notes).
 
 These limits of the design and of its checks remain:
 
@@ -140,6 +141,7 @@ scan checks. Other targets:
 | `make handoff` | the hand-off views of both levels in `build/handoff/` with their manifest (see the integration notes) |
 | `make chain-description`, `make bist-svf` | the scan chain description and the BIST test program (SVF) for the tester |
 | `make check-model-top`, `make check-handoff-sdc` | the top's timing model and the written SDC files against the full top's port timing |
+| `make probe-model-top PROBE_PORT=... [PROBE_CELLS=...]` | a probe, not a check: the model's setup at one top input beside the timer's own figure in the same session, with named cells' delays fixed to the timer's |
 | `make prove-crossbar-marker` | the k-induction proof that the surviving crossbar mutant equals the RTL (SymbiYosys with Yices) |
 | `make model` | the Murphi model check of the bank queue (Debian package rumur) |
 | `make check-floorplan` | the placed lane against the floorplan and scan targets |
