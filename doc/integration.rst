@@ -351,10 +351,10 @@ Hand-off
 --------
 
 ``make handoff`` copies the final views of both levels into ``build/handoff`` and writes
-``build/handoff/MANIFEST.tsv``. Release 1.2's hand-off is built from the databases that its release runs
-signed off. The manifest lists every file in that folder with its size and SHA-256 and names the commit
-that the files were built from, marked "with local changes" where tracked files differed from it. The
-corners are slow (SS, 0.63 V, 100 C), typical (TT, 0.70 V, 25 C) and fast (FF, 0.77 V, 0 C).
+``build/handoff/MANIFEST.tsv``. Release 1.2's hand-off is built from the databases of its release runs,
+which gave SIGNOFF PASS at both levels. The manifest lists every file in that folder with its size and
+SHA-256 and names the commit that the files were built from, marked "with local changes" where tracked
+files differed from it. The corners are slow (SS, 0.63 V, 100 C), typical (TT, 0.70 V, 25 C) and fast (FF, 0.77 V, 0 C).
 
 .. csv-table::
    :header: view, "top, ``build/handoff/vagu``", "lane, ``build/handoff/vagu_lane``"

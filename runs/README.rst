@@ -170,7 +170,7 @@ without its macros or lanes.
      - 0 (router), DRC pass (run E)
      - 11,887
      - ``vagu_route.rst``, ``vagu_signoff.txt`` (IR VDD 1.68%, VSS 1.29%; flow's routed setup +33.9, hold +8.1)
-   * - flat, top and lanes, signed-off layout
+   * - flat, top and lanes, run E's layout
      - both
      - timing of run E's and the lane's sign-off netlists and parasitics
      - +31.9

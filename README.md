@@ -16,11 +16,12 @@ IEEE 1149.1 TAP. The specification is [doc/plan.rst](doc/plan.rst), the ports an
 
 ## Status
 
-**Release 1.2, signed off at both levels.** Release 1.2 mends five RTL defects (end markers cost a
-bank cycle, the refill barrier after memory BIST, the TAP's update edge, the March C- order of the BIST
-engine, and the bank hash across `axi_rst_n` alone), gives chip integration a limit for the phase error
-between the `clk` and `aclk` pins, and keeps layout H's spare-cell recipe. Both levels were laid out again at
-commit `1336756` ([runs/vagu_release12.rst](runs/vagu_release12.rst)).
+**Release 1.2, not signed off.** Both levels give SIGNOFF PASS, and `check-model-top` fails (see Open
+points). Release 1.2 mends five RTL defects (end markers cost a bank cycle, the refill barrier after memory
+BIST, the TAP's update edge, the March C- order of the BIST engine, and the bank hash across `axi_rst_n`
+alone), gives chip integration a limit for the phase error between the `clk` and `aclk` pins, and keeps
+layout H's spare-cell recipe. Both levels were laid out again at commit `1336756`
+([runs/vagu_release12.rst](runs/vagu_release12.rst)).
 
 - Lane: the release run (`make signoff-lane`, `--release`) gave SIGNOFF PASS, 29 checks, after a whole run
   with `--record` that wrote its rows of `runs/signoff.csv`.
@@ -28,9 +29,9 @@ commit `1336756` ([runs/vagu_release12.rst](runs/vagu_release12.rst)).
   setup +12.2 ps at SS and hold +5.1 ps at FF in every mode (261 minutes), after a run of the figure
   checks with `--record` that wrote its rows of `runs/signoff.csv`. Excerpts are in
   [runs/vagu_release12_signoff.txt](runs/vagu_release12_signoff.txt).
-- The project's own checks passed on the final netlists: scan shift at both levels, netlist reports,
+- The project's other checks passed on the final netlists: scan shift at both levels, netlist reports,
   four-state reset checks, the SVF test program replayed through the TAP (24 of 24 macros) and every
-  `make measure` part; `check-model-top` failed (see Open points).
+  `make measure` part.
 
 Releases 1.1 (commit `df56ba6`, [runs/vagu_hold.rst](runs/vagu_hold.rst)) and 1.0 (commit `e466f95`)
 stay rebuildable as well.
@@ -120,11 +121,11 @@ These limits of the design and of its checks remain:
 
 ## Building and checking
 
-The project needs the installed `signoff` command, which signs the design off; only its verdict
-SIGNOFF PASS counts as signed off. The synthesis, layout, simulation and equivalence tools and the
-steps each runs are listed in [tools/README.rst](tools/README.rst). OpenROAD, Yosys, Verilator,
-KLayout, SymbiYosys with Yices and the ASAP7 platform of OpenROAD-flow-scripts are used where they lie on
-the machine.
+The project needs the installed `signoff` command. The design is signed off when both levels give
+SIGNOFF PASS and the project's own checks that `make signoff` runs pass. The synthesis, layout, simulation
+and equivalence tools and the steps each runs are listed in [tools/README.rst](tools/README.rst).
+OpenROAD, Yosys, Verilator, KLayout, SymbiYosys with Yices and the ASAP7 platform of
+OpenROAD-flow-scripts are used where they lie on the machine.
 
 The test command, which CI runs:
 
