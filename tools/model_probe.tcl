@@ -7,6 +7,9 @@
 # PROBE_PORT   the input port, for example vrf_valid[0]
 # PROBE_CELLS  instances on the port's worst setup path whose arc on that path takes the timer's delay as
 #              an assigned one before the model is written; empty for none
+# PROBE_LOADS  output ports and loads in fF (port=load, space-separated), set after the model is written
+#              for a second timer figure, for example the load that the model assumes at an output that
+#              logic inside also reads; empty for none
 # PROBE_OUT    folder for the probe's model
 #
 # The timer's figure is the model's quantity, data delay plus setup less the capture clock latency. With
@@ -27,6 +30,7 @@ foreach name {VIEW PROBE_PORT PROBE_OUT} {
 set view $::env(VIEW)
 set port $::env(PROBE_PORT)
 set cells [expr {[info exists ::env(PROBE_CELLS)] ? $::env(PROBE_CELLS) : ""}]
+set loads [expr {[info exists ::env(PROBE_LOADS)] ? $::env(PROBE_LOADS) : ""}]
 set out $::env(PROBE_OUT)
 file mkdir $out
 
@@ -45,6 +49,16 @@ read_spef build/$design/final/final.spef
 
 if {[llength [get_ports -quiet $port]] != 1} {
     probe_fail "no port $port"
+}
+set loaded {}
+foreach pair $loads {
+    if {![regexp {^([^=]+)=([0-9.]+)$} $pair -> load_port load]} {
+        probe_fail "cannot read the load '$pair'"
+    }
+    if {[llength [get_ports -quiet $load_port]] != 1 || [get_property [get_ports $load_port] direction] ne "output"} {
+        probe_fail "no output port $load_port"
+    }
+    lappend loaded [list $load_port $load]
 }
 set clock [get_clocks clk]
 set period [get_property $clock period]
@@ -141,4 +155,20 @@ foreach edge {rise fall} {
     set model [set model_$edge]
     puts [format "PROBE %s %s corner %s, assigned {%s}: timer %.2f ps, model %.2f ps, model less timer %.2f ps" \
         $port $edge $view [join $assigned " "] $timer $model [expr {$model - $timer}]]
+}
+
+# LOADS
+# The model is written by now, so the loads reach only the timer's second figure.
+if {[llength $loaded]} {
+    foreach item $loaded {
+        lassign $item load_port load
+        set_load $load [get_ports $load_port]
+        puts [format "load %s: %.2f fF" $load_port $load]
+    }
+    foreach edge {rise fall} {
+        set timer [timer_figure $port $edge $period]
+        set model [set model_$edge]
+        puts [format "PROBE %s %s corner %s, loads {%s}: timer %.2f ps, model %.2f ps, model less timer %.2f ps" \
+            $port $edge $view $loads $timer $model [expr {$model - $timer}]]
+    }
 }
