@@ -4,9 +4,12 @@ open_top scan_stitch {} layout
 set_dont_use $dont_use
 
 # PORT BUFFERS
-# Every port meets a buffer before any logic. Ports that reach a gate or a flop directly get one here,
-# kept out of the repairs' reach. The clock ports are left to the designed trunk, whose entry buffers
-# take that place.
+# Every input meets a buffer at its pin, and every output that a gate drives, or that logic inside also
+# reads, leaves through one. The buffers and the nets on their port side are kept out of the repairs'
+# reach, so the timing model sees a short wire and one pin at each port. A long port wire or a hold cell
+# far from the pin makes the model's lumped pin load differ from the wire, and an output read inside
+# makes the model write every input check at the largest load that the output allows. The clock ports
+# are left to the designed trunk, whose entry buffers take that place.
 set port_buffer BUFx2_ASAP7_75t_R
 set clock_ports {}
 foreach clock [all_clocks] {
@@ -18,19 +21,33 @@ set buffered {}
 foreach bterm [[ord::get_db_block] getBTerms] {
     set net [$bterm getNet]
     if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$bterm getName] in $clock_ports} continue
-    set input [expr {[$bterm getIoType] eq "INPUT"}]
-    set bare 0
+    set loads 0
+    set gate_driver 0
     foreach iterm [$net getITerms] {
-        if {$input != [$iterm isOutputSignal] && ![regexp {^(BUF|INV)} [[[$iterm getInst] getMaster] getName]]} {
-            set bare 1
+        if {[$iterm isOutputSignal]} {
+            if {![regexp {^(BUF|INV)} [[[$iterm getInst] getMaster] getName]]} {
+                set gate_driver 1
+            }
+        } else {
+            incr loads
         }
     }
-    if {$bare} {
+    if {[$bterm getIoType] eq "INPUT"} {
+        if {!$loads} continue
         set buffer [insert_buffer -net [get_nets [$net getName]] -buffer_cell $port_buffer \
             -buffer_name port_buffer -net_name port_net]
-        set_dont_touch $buffer
-        lappend buffered [$bterm getName]
+    } elseif {$loads} {
+        set buffer [insert_buffer -load_pins [get_ports [$bterm getName]] -buffer_cell $port_buffer \
+            -buffer_name port_buffer -net_name port_net]
+    } elseif {$gate_driver} {
+        set buffer [insert_buffer -net [get_nets [$net getName]] -buffer_cell $port_buffer \
+            -buffer_name port_buffer -net_name port_net]
+    } else {
+        continue
     }
+    set_dont_touch $buffer
+    set_dont_touch [get_nets [[$bterm getNet] getName]]
+    lappend buffered [$bterm getName]
 }
 puts "port buffers: [llength $buffered]"
 
