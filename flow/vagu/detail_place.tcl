@@ -4,12 +4,11 @@ open_top scan_stitch {} layout
 set_dont_use $dont_use
 
 # PORT BUFFERS
-# Every input meets a buffer at its pin, and every output that a gate drives, or that logic inside also
+# Every input meets a buffer of its own, and every output that a gate drives, or that logic inside also
 # reads, leaves through one. The buffers and the nets on their port side are kept out of the repairs'
-# reach, so the timing model sees a short wire and one pin at each port. A long port wire or a hold cell
-# far from the pin makes the model's lumped pin load differ from the wire, and an output read inside
-# makes the model write every input check at the largest load that the output allows. The clock ports
-# are left to the designed trunk, whose entry buffers take that place.
+# reach, so no hold cell or logic is hung on a port net later. An output read inside would make the
+# timing model write every input check at the largest load that the output allows. The clock ports are
+# left to the designed trunk, whose entry buffers take that place.
 set port_buffer BUFx2_ASAP7_75t_R
 set clock_ports {}
 foreach clock [all_clocks] {
