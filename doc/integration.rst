@@ -456,33 +456,37 @@ the next level, and 2 ps covers table interpolation. A tighter one only costs ma
 reach no cell (``op_data[127:121]``, ``s_axi_arprot``, ``s_axi_awprot``, ``s_axi_wdata[31:2]`` and
 ``s_axi_wstrb[3:1]``) must have no arc in the model. The reset pins are printed and left out of the verdict.
 
-On release 1.2's final databases, with the models that ``make handoff`` writes from them, the comparison
-fails on one port check and passes every other: the slow model's setup at ``vrf_valid[0]`` is 25.41 ps
-tighter than the full top (464.43 against 489.84 ps), over the 25 ps bound. The largest differences by
-interface were:
+The model writer times every input check with each output at its capacitance limit, because a Liberty
+model cannot tie an input's check to another pin's load. Logic inside that reads an output would therefore
+be timed in the model as if the output carried that limit (92.16 fF at ``vrf_ready[0]``, of which 3.38 fF
+is the pin's own). The layout gives every such output a buffer that drives the pin alone, and every input
+a buffer of its own, and keeps the repairs off the nets between these buffers and the pins. On the final
+database of commit ``c6fb463`` no output net of the top has a load inside.
+
+On the layout of commit ``c6fb463`` (the flow's final databases, with the models written from them) every
+port check is within the tolerance. The largest differences by interface were:
 
 .. csv-table::
    :header: ports, "slow, looser (ps)", "slow, tighter (ps)", "fast, looser (ps)", "fast, tighter (ps)"
    :widths: 24, 19, 19, 19, 19
 
-   "``op_*``", 0.8, 2.6, 1.0, 2.4
-   "``vrf_*``", "1.2 (``vrf_data[217]`` hold)", "25.4 (``vrf_valid[0]`` setup)", 1.2, "10.7 (``vrf_valid[0]`` setup)"
-   "``bank_*``", 0.7, 0.8, 0.6, 0.5
-   "``tlb_*``", 0.1, "6.1 (``tlb_rsp_valid`` hold)", 0.0, 2.9
-   "``s_axi_*``", 0.1, 0.8, 0.0, 0.7
-   "``scan_in``, ``scan_out``", 0.5, 1.4, 0.5, 0.8
-   "``tms``, ``tdi``, ``tdo``", 0.0, "14.2 (``tdi`` hold)", 0.0, 7.2
+   "``op_*``", 1.4, "5.6 (``op_done_ready`` hold)", "1.8 (``op_data[19]`` hold)", 2.2
+   "``vrf_*``", "1.7 (``vrf_data[491]`` hold)", 1.3, 1.6, 1.5
+   "``bank_*``", 0.4, "6.0 (``bank_ready[0]`` hold)", 0.3, 2.9
+   "``tlb_*``", 0.0, "5.8 (``tlb_rsp_valid`` hold)", 0.0, 2.8
+   "``s_axi_*``", 0.0, 0.9, 0.0, 0.5
+   "``scan_in``, ``scan_out``", 0.4, 1.5, 0.4, 0.8
+   "``tms``, ``tdi``, ``tdo``", 0.0, "14.3 (``tdi`` hold)", 0.0, 7.3
 
-The model is looser by at most 1.2 ps, and the tighter figures err on the safe side. At ``vrf_valid[0]``
-the difference lies in one cell. ``make probe-model-top`` compares, in one timing session of the top, the
-timer's setup figure at a port (data delay plus setup less the capture clock latency, with no slew at the
-port or at ``clk``) with the first entry of the model that the session writes. At ``vrf_valid[0]`` the model
-exceeds the timer by 25.13 ps rising and 23.53 ps falling at SS, and by 10.71 and 10.65 ps at FF. With
-the delay of the hold buffer ``hold65162`` (``HB3xp67_ASAP7_75t_R``) on the port's worst path fixed to the
-timer's own value, the two agree within 0.07 ps at both corners: the model writer times that buffer slower
-than the timer does. At ``vrf_valid[3]`` the two agree without it. The probe's smaller differences at
-``vrf_valid[1]`` (15.94 ps) and ``vrf_valid[7]`` (4.96 ps) were not traced. The typical model was not
-compared.
+The tighter figures err on the safe side. The two largest looser figures are at inputs whose buffer the
+tool placed far from the pin, 51.8 um at ``vrf_data[491]`` and 34.9 um at ``op_data[19]``. Their cause was
+not traced further. The typical model was not compared.
+
+Release 1.2's models were written before this rule. Its ``vrf_ready[0]`` drove the gate that takes
+``vrf_valid[0]``, and its slow model gives ``vrf_valid[0]`` a setup 25.41 ps tighter than the full top
+(10.7 ps at FF). Release 1.2's ``vrf_ready[1]`` and ``vrf_ready[7]`` were read inside as well, and its
+model exceeds the timer by 15.9 and 5.0 ps at ``vrf_valid[1]`` and ``vrf_valid[7]``. Its largest looser
+figure is 1.2 ps (``vrf_data[217]`` hold).
 
 ``make check-model-top-bad`` adds 50 ps to every clock-to-output table of ``op_done_valid`` in a copy of the
 slow model (``tests/cases/model_late_output.tcl``). The comparison refuses it on that port alone, with the
@@ -490,5 +494,5 @@ slow model (``tests/cases/model_late_output.tcl``). The comparison refuses it on
 
 .. code-block:: text
 
-   MISMATCH slow op_done_valid setup: full -257.09 ps, model -310.04 ps, tighter by 52.95 ps (limit 25.0)
-   MISMATCH slow op_done_valid hold: full 652.66 ps, model 699.96 ps, looser by 47.30 ps (limit 2.0)
+   MISMATCH slow op_done_valid setup: full -294.55 ps, model -347.31 ps, tighter by 52.76 ps (limit 25.0)
+   MISMATCH slow op_done_valid hold: full 677.73 ps, model 724.98 ps, looser by 47.25 ps (limit 2.0)

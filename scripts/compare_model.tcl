@@ -1,10 +1,7 @@
 # TOLERANCE
 # A model that is looser than the full top hides a violation at the next level, so it may differ by at
 # most 2 ps that way, which covers table interpolation. A tighter model costs margin but hides nothing,
-# and it may be up to 25 ps tighter. On release 1.2's layout the written model is up to 25.41 ps tighter
-# (vrf_valid[0] setup, slow corner), so this check fails there. The model writer times the hold buffer
-# hold65162 on that port's worst path slower than the timer of the same session does (make
-# probe-model-top: 25.13 ps at the model's first entry, 0.02 ps with that buffer's delay assigned).
+# and it may be up to 25 ps tighter.
 set looser_limit 2.0
 set tighter_limit 25.0
 
