@@ -280,9 +280,20 @@ without its macros or lanes.
      - 0 (router), DRC pass (release run and seed 1: at least 345 of 1,152 windows)
      - 11,297
      - ``vagu_release12.rst``, ``vagu_release12_signoff.txt`` (flat +23.5 and +1.2 ps; phase error 40.2 late, 45.5 early; IR 2.31% at 1.25x)
+   * - layout I, port buffers, run I (``--record``), then ``levels``, ``power`` and ``ir`` (``--record``)
+     - top
+     - GDS, whole run SIGNOFF FAIL on ``levels`` alone (no lane run in the build), which passed after the lane's run
+     - +47.6
+     - 0
+     - +3.7
+     - 117 tracks, none where a layer has no track
+     - 0 (router), DRC pass (run I's draw of 231 windows)
+     - 11,295
+     - ``vagu_ports.rst``, ``vagu_ports_signoff.txt`` (model check passes; flat +49.8 and +3.1 ps; IR 2.20% at 1.25x)
 
 The benches, coverage and mutants of both levels are recorded in ``function.rst``.
 
-``signoff.csv`` holds the main figures that release 1.2's ``--record`` runs wrote for the command's ``record``
-check (run H's before, run G's for release 1.1, run E's until release 1.0). The release runs of 1.2 compared
-their figures with them and stayed within 2%.
+``signoff.csv`` holds the main figures that the command's ``record`` check compares with. The lane's rows are
+release 1.2's. The top's are layout I's, from run I and the power figure of the run after it (release 1.2's
+before, run H's before those, run G's for release 1.1, run E's until release 1.0). The release runs of 1.2
+compared their figures with release 1.2's rows and stayed within 2%.

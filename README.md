@@ -16,12 +16,12 @@ IEEE 1149.1 TAP. The specification is [doc/plan.rst](doc/plan.rst), the ports an
 
 ## Status
 
-**Release 1.2, not signed off.** Both levels give SIGNOFF PASS, and `check-model-top` fails (see Open
-points). Release 1.2 mends five RTL defects (end markers cost a bank cycle, the refill barrier after memory
-BIST, the TAP's update edge, the March C- order of the BIST engine, and the bank hash across `axi_rst_n`
-alone), gives chip integration a limit for the phase error between the `clk` and `aclk` pins, and keeps
-layout H's spare-cell recipe. Both levels were laid out again at commit `1336756`
-([runs/vagu_release12.rst](runs/vagu_release12.rst)).
+**Release 1.2, not signed off.** Both levels give SIGNOFF PASS, and `check-model-top` fails on its top
+model (25.41 ps tighter than the full top at `vrf_valid[0]`). Release 1.2 mends five RTL defects (end
+markers cost a bank cycle, the refill barrier after memory BIST, the TAP's update edge, the March C- order
+of the BIST engine, and the bank hash across `axi_rst_n` alone), gives chip integration a limit for the
+phase error between the `clk` and `aclk` pins, and keeps layout H's spare-cell recipe. Both levels were
+laid out again at commit `1336756` ([runs/vagu_release12.rst](runs/vagu_release12.rst)).
 
 - Lane: the release run (`make signoff-lane`, `--release`) gave SIGNOFF PASS, 29 checks, after a whole run
   with `--record` that wrote its rows of `runs/signoff.csv`.
@@ -32,6 +32,18 @@ layout H's spare-cell recipe. Both levels were laid out again at commit `1336756
 - The project's other checks passed on the final netlists: scan shift at both levels, netlist reports,
   four-state reset checks, the SVF test program replayed through the TAP (24 of 24 macros) and every
   `make measure` part.
+
+**Layout I, at this commit, not signed off yet.** It changes only the top's port buffers. Every input
+gets a buffer of its own, and every output that logic inside also reads gets one that drives the pin
+alone, so the top's model no longer times input checks against the load outside an output
+([runs/vagu_ports.rst](runs/vagu_ports.rst)). On it:
+
+- `check-model-top` passes (at most 1.8 ps looser and 14.3 ps tighter than the full top), and so do the
+  project's other checks on the final netlists.
+- The top's whole run with `--record` (run I) passed 28 checks and failed `levels` alone, because this
+  build's lane had no run of its own yet. The lane's run then gave SIGNOFF PASS, and a run of `levels`,
+  `power` and `ir` with `--record` passed all three. Setup +47.6 ps at SS, hold +3.7 ps at FF.
+- No `make signoff` run over both levels has been made on it.
 
 Releases 1.1 (commit `df56ba6`, [runs/vagu_hold.rst](runs/vagu_hold.rst)) and 1.0 (commit `e466f95`)
 stay rebuildable as well.
@@ -87,9 +99,8 @@ timing (`make check-model-top`, `make check-handoff-sdc`).
 
 ## Open points
 
-- `check-model-top` (in `signoff/pending`): the top's Liberty model is 25.41 ps pessimistic on
-  `vrf_valid[0]` setup at SS, over the 25.0 ps tolerance. The model writer times one hold buffer on that
-  port's path slower than the timer does (`make probe-model-top`, see the integration notes).
+- Layout I has had no `make signoff` run, and no whole top run in the same build as the lane's run.
+  Release 1.2's top model is 25.41 ps pessimistic at `vrf_valid[0]` (see the integration notes).
 
 These limits of the design and of its checks remain:
 
@@ -104,6 +115,13 @@ These limits of the design and of its checks remain:
 - The top's IR figures assume a 16 um pad at each bump, with cuts onto the M9 straps of its rail beneath
   it, as the integration notes require. Sign-off draws each lane's current at the centres of its supply
   pins.
+- The tool places the top's port buffers, up to 51.8 um from the pin (`vrf_data[491]`). The largest
+  looser figure of `check-model-top` on layout I, 1.8 ps at `op_data[19]`, stands at such a port, against
+  the 2.0 ps bound. Placing the buffers at their pins was not tried.
+- 199 of the lane's outputs share their net with logic inside the lane, so the lane's models time those
+  inputs' checks with the outputs at their capacitance limit. Nothing compares the lane's model with the
+  full lane.
+- Hold at FF has 3.7 ps at layout I's top sign-off (run I), against 0 ps.
 - Hold at FF has 5.1 ps at the top's own sign-off and 1.2 ps flat, against 0 ps (release 1.2).
   Hold repair pads no end beyond the 5 ps margin, and the top's port paths still carry most of its hold cells.
 - Several lane inputs (`seq_valid`, `xbar_valid`, `vrf_valid`, `tlb_rsp_valid`, credits, `cfg_flush`) pass
